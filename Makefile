@@ -52,11 +52,12 @@ TILE_FLOORPLAN_INPUTS := $(TILE_BUILD)/synth.stamp flow/rnea_tile/floorplan.tcl 
 TILE_GLOBAL_PLACE_INPUTS := $(TILE_BUILD)/floorplan.stamp flow/common/global_connect.tcl \
   flow/rnea_tile/scan_stitch.tcl
 TILE_PLACE_INPUTS := $(TILE_BUILD)/global_place.stamp flow/rnea_tile/place_report.tcl flow/common/reports.tcl
-TILE_CTS_INPUTS := $(TILE_BUILD)/place.stamp flow/rnea_tile/clock.tcl flow/rnea_tile/post_clock.tcl
-TILE_GRT_INPUTS := $(TILE_BUILD)/cts.stamp
+TILE_CTS_INPUTS := $(TILE_BUILD)/place.stamp flow/rnea_tile/clock.tcl flow/rnea_tile/post_clock.tcl \
+  flow/rnea_tile/balance_gates.tcl flow/rnea_tile/closure.mk
+TILE_GRT_INPUTS := $(TILE_BUILD)/cts.stamp flow/rnea_tile/route_setup.tcl
 TILE_ROUTE_INPUTS := $(TILE_BUILD)/grt.stamp
 TILE_FINAL_INPUTS := $(TILE_BUILD)/route.stamp flow/rnea_tile/final_report.tcl
-TILE_ECO_INPUTS := $(TILE_BUILD)/final.stamp flow/rnea_tile/eco.tcl
+TILE_ECO_INPUTS := $(TILE_BUILD)/final.stamp flow/common/eco.tcl
 TILE_VIEWS_INPUTS := $(TILE_BUILD)/eco.stamp flow/rnea_tile/views.tcl
 
 TILE_STAGES := synth floorplan global-place place cts grt route final eco views
@@ -159,8 +160,9 @@ $(TILE_BUILD)/final.odb: $(TILE_BUILD)/final.stamp $(TILE_BUILD)/route.odb
 TILE_ECO_RESULTS := $(TILE_BUILD)/orfs/results/asap7/rnea_tile/eco
 $(TILE_BUILD)/eco.odb: $(TILE_BUILD)/eco.stamp $(TILE_BUILD)/final.odb
 	mkdir -p $(TILE_ECO_RESULTS)
-	$(call TILE_BACKEND_ORFS,run,RUN_SCRIPT=$(CURDIR)/flow/rnea_tile/eco.tcl RUN_LOG_NAME_STEM=eco \
-	  ECO_IN=$(CURDIR)/$(TILE_BUILD)/final.odb ECO_OUT=$(CURDIR)/$(TILE_ECO_RESULTS)/6_1_fill.odb)
+	$(call TILE_BACKEND_ORFS,run,RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco \
+	  ECO_IN=$(CURDIR)/$(TILE_BUILD)/final.odb ECO_OUT=$(CURDIR)/$(TILE_ECO_RESULTS)/6_1_fill.odb \
+	  ECO_SDC=$(CURDIR)/constraints/rnea_tile_flow.sdc ECO_HOLD_MARGIN=4)
 	cp $(TILE_RESULTS)/6_1_fill.sdc $(TILE_ECO_RESULTS)/6_1_fill.sdc
 	$(call TILE_BACKEND_ORFS,do-6_report do-gds,FLOW_VARIANT=eco)
 	$(call tile_timing,$(TILE_ECO_RESULTS)/6_final.odb,eco)
@@ -223,7 +225,7 @@ help::
 	@echo "  signoff          both levels to GDS, the sign-off command at each level, and the own checks"
 	@echo "  handoff          the hand-off views in build/handoff/"
 
-signoff: tile-views top-final
+signoff: tile-views top-eco
 	signoff run signoff/rnea_tile.toml --out build/signoff/rnea_tile; tile=$$?; \
 	signoff run signoff/rbd_grad.toml --out build/signoff/rbd_grad; top=$$?; \
 	$(MAKE) -k checks; checks=$$?; \
@@ -233,10 +235,10 @@ signoff: tile-views top-final
 HANDOFF := build/handoff
 handoff:
 	mkdir -p $(HANDOFF)/rbd_grad $(HANDOFF)/rnea_tile
-	cp build/rbd_grad/final.gds build/signoff/rbd_grad/layout/final.v $(HANDOFF)/rbd_grad/
+	cp build/rbd_grad/eco.gds build/signoff/rbd_grad/layout/final.v $(HANDOFF)/rbd_grad/
 	cp build/signoff/rbd_grad/parasitics/*.spef constraints/rbd_grad_func.sdc constraints/rbd_grad_shift.sdc $(HANDOFF)/rbd_grad/
 	cp -r build/signoff/rbd_grad/timing $(HANDOFF)/rbd_grad/timing
-	ABSTRACT_DB=build/rbd_grad/final.odb ABSTRACT_LEF=$(HANDOFF)/rbd_grad/rbd_grad.lef \
+	ABSTRACT_DB=build/rbd_grad/eco.odb ABSTRACT_LEF=$(HANDOFF)/rbd_grad/rbd_grad.lef \
 	  openroad -no_splash -exit flow/common/abstract.tcl
 	cp $(TILE_BUILD)/views/rnea_tile.lef $(TILE_BUILD)/views/rnea_tile_SS.lib $(TILE_BUILD)/views/rnea_tile_TT.lib \
 	  $(TILE_BUILD)/views/rnea_tile_FF.lib $(HANDOFF)/rnea_tile/

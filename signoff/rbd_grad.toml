@@ -1,16 +1,19 @@
 include = ["signoff/rbd_grad.limits.toml", "signoff/rbd_grad_bumps.toml"]
 design = "design.json"
 
-# the tile's views; CI points this at views of its placed tile
+# The tile's views; CI points this at views of its placed tile. The layout
+# is the one after the last repair on the routed database (stage "eco");
+# -D stage=final judges the routed database before it.
 [vars]
 tile_views = "build/rnea_tile/views"
+stage = "eco"
 
 # synth is the netlist before scan; odb and gds are the routed top with the
 # tile's layout merged in
 [files]
 synth = "build/rbd_grad/synth.v"
-odb = "build/rbd_grad/final.odb"
-gds = "build/rbd_grad/final.gds"
+odb = "build/rbd_grad/$stage.odb"
+gds = "build/rbd_grad/$stage.gds"
 
 [[mode]]
 name = "func"

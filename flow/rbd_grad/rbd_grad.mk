@@ -52,6 +52,8 @@ help::
 	@echo "make top-route          detailed route and filler cells        build/rbd_grad/route.odb"
 	@echo "make top-final          final database, GDS with the tile's,   build/rbd_grad/final.odb, final.gds"
 	@echo "                        timing at SS and FF                    reports/final_*.rpt"
+	@echo "make top-eco            last repair on the routed top, with    build/rbd_grad/eco.odb, eco.gds"
+	@echo "                        the tile's routed views"
 	@echo "make top-check          constraint, macro and supply checks on place.odb, both modes"
 	@echo "make top-image          picture of the placed top              build/rbd_grad/place.png"
 	@echo "make top-bumps          bump model, the [power] sources of signoff/rbd_grad.toml"
@@ -139,10 +141,13 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.stamp $(TOP_BUILD)/grt.odb
 	$(call TOP_BACKEND_ORFS,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 	cp $(TOP_RESULTS)/5_route.odb $@
 
-# top_timing DATABASE NAME: reports/NAME_func.rpt and NAME_shift.rpt
+# top_timing DATABASE NAME: reports/NAME_func.rpt and NAME_shift.rpt, with the
+# tile's views from TILE_VIEWS unless named
+# top_timing DATABASE NAME [TILE_VIEWS]
 top_timing = mkdir -p $(TOP_REPORTS) && $(foreach mode,func shift,$(call TOP_BACKEND_ORFS,run, \
   RUN_SCRIPT=$(CURDIR)/flow/rbd_grad/final_report.tcl RUN_LOG_NAME_STEM=$(2)_report_$(mode) \
-  REPORT_DB=$(CURDIR)/$(1) REPORT_MODE=$(mode) REPORT_NAME=$(2) TOP_REPORTS=$(CURDIR)/$(TOP_REPORTS)) &&) true
+  REPORT_DB=$(CURDIR)/$(1) REPORT_MODE=$(mode) REPORT_NAME=$(2) TOP_REPORTS=$(CURDIR)/$(TOP_REPORTS) \
+  TILE_VIEWS=$(abspath $(or $(3),$(TILE_VIEWS)))) &&) true
 
 # final database and GDS, merged with the tile's, and timing at SS and FF
 # from extracted parasitics
@@ -152,6 +157,34 @@ $(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.stamp $(TOP_BUILD)/route.odb $(TILE_G
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_BUILD)/final_untimed.odb
 	$(call top_timing,$(TOP_BUILD)/final_untimed.odb,final)
 	mv $(TOP_BUILD)/final_untimed.odb $@
+
+# Last repair on the routed database, timed with the tile's routed views.
+# A top routed on early tile views (TILE_VIEWS) is repaired here against the
+# final ones (ECO_TILE_VIEWS). The result is the fill stage of an ORFS
+# variant of its own, which then writes the final database and GDS.
+ECO_TILE_VIEWS ?= $(TILE_VIEWS)
+TOP_ECO_INPUTS := $(TOP_BUILD)/final.stamp flow/common/eco.tcl flow/rbd_grad/route_setup.tcl \
+  $(foreach view,rnea_tile.lef rnea_tile_SS.lib rnea_tile_FF.lib,$(ECO_TILE_VIEWS)/$(view)) $(TILE_GDS)
+TOP_ECO_RESULTS := $(TOP_BUILD)/orfs/results/asap7/rbd_grad/eco
+TOP_ECO_ORFS = $(call TOP_BACKEND_ORFS,$(1),TILE_VIEWS=$(abspath $(ECO_TILE_VIEWS)) $(2))
+
+.PHONY: top-eco
+top-eco: $(TOP_BUILD)/eco.odb
+
+$(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/final.stamp FORCE
+	$(call stamp,$@,$(TOP_ECO_INPUTS),$(ECO_TILE_VIEWS))
+
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.stamp $(TOP_BUILD)/final.odb
+	mkdir -p $(TOP_ECO_RESULTS)
+	$(call TOP_ECO_ORFS,run,RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco \
+	  ECO_IN=$(CURDIR)/$(TOP_BUILD)/final.odb ECO_OUT=$(CURDIR)/$(TOP_ECO_RESULTS)/6_1_fill.odb \
+	  ECO_SDC=$(CURDIR)/constraints/rbd_grad_flow.sdc ECO_SETUP=$(CURDIR)/flow/rbd_grad/route_setup.tcl \
+	  ECO_HOLD_MARGIN=4)
+	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
+	$(call TOP_ECO_ORFS,do-6_report do-gds,FLOW_VARIANT=eco)
+	$(call top_timing,$(TOP_ECO_RESULTS)/6_final.odb,eco,$(ECO_TILE_VIEWS))
+	cp $(TOP_ECO_RESULTS)/6_final.gds $(TOP_BUILD)/eco.gds
+	cp $(TOP_ECO_RESULTS)/6_final.odb $@
 
 # CI: constraints in both modes, then macros and supplies, on the globally
 # placed database. top-check does the same on the legalized one, with every

@@ -12,25 +12,12 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 # hold repair. Sign-off holds them per mode instead.
 export TILE_FLOW_SDC = $(PROJECT_ROOT)/constraints/rnea_tile_flow.sdc
 export TILE_CONSTRAINTS = $(PROJECT_ROOT)/constraints
+export TILE_FLOW = $(PROJECT_ROOT)/flow/rnea_tile
 
 # scan
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/rnea_tile/scan_swap.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/rnea_tile/scan_stitch.tcl
 export SCAN_CHAINS ?= $(PROJECT_ROOT)/build/rnea_tile/scan_chains.txt
 
-# clock tree
-export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/rnea_tile/clock.tcl
-export POST_CTS_TCL = $(PROJECT_ROOT)/flow/rnea_tile/post_clock.tcl
-export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
-  -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx12f_ASAP7_75t_L
-
-# repair
-# Hold keeps 8 ps at each corner, of which flat timing at the top takes
-# 4 to 6 ps.
-export SETUP_SLACK_MARGIN = 5
-export HOLD_SLACK_MARGIN = 8
-
-# routing
-export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/rnea_tile/clock.tcl
-export SKIP_REPORT_METRICS = 1
+# clock tree, repair and routing
+include $(PROJECT_ROOT)/flow/rnea_tile/closure.mk

@@ -4,6 +4,11 @@ set ::clock_tree_built 1
 source $::env(TILE_FLOW_SDC)
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+source $::env(TILE_FLOW)/balance_gates.tcl
+
+# The platform bars the HB delay cells with the other fractional drives.
+# One of them mends a scan link that would take two or three buffers.
+unset_dont_use [get_lib_cells HB*_ASAP7_75t_R]
 
 repair_timing_helper
 detailed_placement

@@ -1,13 +1,18 @@
-# Last timing repair on the routed tile, from extracted parasitics
+# Last timing repair on a routed database, from extracted parasitics
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_IN)
 set ::clock_tree_built 1
-source $::env(TILE_FLOW_SDC)
+source $::env(ECO_SDC)
+if {[env_var_exists_and_non_empty ECO_SETUP]} {
+    source $::env(ECO_SETUP)
+}
 set_dont_use $::env(DONT_USE_CELLS)
 
+# The kit has one set of extraction rules, so each corner reads the same
+# SPEF on its own.
 set spef [file rootname $::env(ECO_OUT)].spef
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -35,7 +40,7 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -hold -setup_margin 0 -hold_margin 4 -verbose
+repair_timing -setup -hold -setup_margin 0 -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
 
@@ -57,7 +62,17 @@ dict for {name net} $touched {
 utl::info FLW 941 "eco: [dict size $touched] nets routed again"
 
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+
+# Rerouted long nets can break the antenna rules again.
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+    repair_antennas
+    detailed_route {*}$route_args
+    incr rounds
+}
+
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
