@@ -23,6 +23,14 @@ foreach corner $::env(CORNERS) {
 report_worst_slack -max
 report_worst_slack -min
 
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+if {$setup >= 0 && $hold >= 0} {
+    utl::info FLW 940 "eco: setup $setup ps and hold $hold ps already met, the database is kept as it is"
+    write_db $::env(ECO_OUT)
+    exit
+}
+
 # where every cell stands before the repair
 set block [ord::get_db_block]
 set before [dict create]
@@ -32,7 +40,6 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
-
 repair_timing -setup -hold -setup_margin 0 -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
