@@ -33,7 +33,7 @@ TOP_PLACE_INPUTS := $(TOP_BUILD)/global_place.stamp flow/rbd_grad/resize_pre.tcl
   flow/rbd_grad/place_report.tcl flow/common/reports.tcl
 TOP_CTS_INPUTS := $(TOP_BUILD)/place.stamp flow/rbd_grad/clock.tcl flow/rbd_grad/post_clock.tcl
 TOP_GRT_INPUTS := $(TOP_BUILD)/cts.stamp flow/rbd_grad/route_setup.tcl
-TOP_ROUTE_INPUTS := $(TOP_BUILD)/grt.stamp
+TOP_ROUTE_INPUTS := $(TOP_BUILD)/grt.stamp flow/rbd_grad/detail_route_setup.tcl
 TOP_FINAL_INPUTS := $(TOP_BUILD)/route.stamp $(TILE_GDS) flow/rbd_grad/final_report.tcl
 
 .PHONY: top-tile-views top-synth top-floorplan top-pdn top-global-place top-place top-cts top-grt top-route top-final \
@@ -94,7 +94,7 @@ $(TOP_BUILD)/grt.stamp: $(TOP_BUILD)/cts.stamp FORCE
 	$(call stamp,$@,$(TOP_GRT_INPUTS))
 
 $(TOP_BUILD)/route.stamp: $(TOP_BUILD)/grt.stamp FORCE
-	$(call stamp,$@,$(TOP_ROUTE_INPUTS))
+	$(call stamp,$@,$(TOP_ROUTE_INPUTS),$(TOP_ROUTE_SETTINGS))
 
 $(TOP_BUILD)/final.stamp: $(TOP_BUILD)/route.stamp FORCE
 	$(call stamp,$@,$(TOP_FINAL_INPUTS))
@@ -137,8 +137,13 @@ $(TOP_BUILD)/grt.odb: $(TOP_BUILD)/grt.stamp $(TOP_BUILD)/cts.odb
 	$(call TOP_BACKEND_ORFS,do-5_1_grt)
 	cp $(TOP_RESULTS)/5_1_grt.odb $@
 
+# A marker that the router can't remove would otherwise keep it for all 64
+# passes.
+TOP_ROUTE_SETTINGS := PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/rbd_grad/detail_route_setup.tcl \
+  DETAILED_ROUTE_END_ITERATION=20
+
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.stamp $(TOP_BUILD)/grt.odb
-	$(call TOP_BACKEND_ORFS,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call TOP_BACKEND_ORFS,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(TOP_ROUTE_SETTINGS))
 	cp $(TOP_RESULTS)/5_route.odb $@
 
 # top_timing DATABASE NAME: reports/NAME_func.rpt and NAME_shift.rpt, with the
