@@ -1,6 +1,10 @@
 include = ["signoff/rbd_grad.limits.toml", "signoff/rbd_grad_bumps.toml"]
 design = "design.json"
 
+# The top holds eight tiles as RTL in its benches and their layouts in its
+# decks, so the tools get three times their usual time.
+patience = 3
+
 # The tile's views; CI points this at views of its placed tile. The layout
 # is the one after the last repair on the routed database (stage "eco");
 # -D stage=final judges the routed database before it.

@@ -1,6 +1,10 @@
 include = "signoff/rnea_tile.limits.toml"
 design = "designs/rnea_tile.json"
 
+# About 60,000 cells after the tree and repair, so the tools get twice their
+# usual time.
+patience = 2
+
 # The layout is the one after the last repair on the routed database
 # (stage "eco"); -D stage=final judges the routed database before it.
 [vars]
