@@ -4,6 +4,7 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_IN)
+source $::env(SET_RC_TCL)
 set ::clock_tree_built 1
 source $::env(ECO_SDC)
 if {[env_var_exists_and_non_empty ECO_SETUP]} {
