@@ -58,7 +58,10 @@ TILE_GRT_INPUTS := $(TILE_BUILD)/cts.stamp flow/rnea_tile/route_setup.tcl
 TILE_ROUTE_INPUTS := $(TILE_BUILD)/grt.stamp
 TILE_FINAL_INPUTS := $(TILE_BUILD)/route.stamp flow/rnea_tile/final_report.tcl
 TILE_ECO_INPUTS := $(TILE_BUILD)/final.stamp flow/common/eco.tcl
-TILE_VIEWS_INPUTS := $(TILE_BUILD)/eco.stamp flow/rnea_tile/views.tcl
+# The database that the views, the picture, the top and sign-off take:
+# eco, or final to leave the last repair out.
+TILE_LAST ?= eco
+TILE_VIEWS_INPUTS := $(TILE_BUILD)/$(TILE_LAST).stamp flow/rnea_tile/views.tcl
 
 TILE_STAGES := synth floorplan global-place place cts grt route final eco views
 .PHONY: $(addprefix tile-,$(TILE_STAGES)) tile-image ci-tile
@@ -103,8 +106,8 @@ $(TILE_BUILD)/final.stamp: $(TILE_BUILD)/route.stamp FORCE
 $(TILE_BUILD)/eco.stamp: $(TILE_BUILD)/final.stamp FORCE
 	$(call stamp,$@,$(TILE_ECO_INPUTS))
 
-$(TILE_BUILD)/views.stamp: $(TILE_BUILD)/eco.stamp FORCE
-	$(call stamp,$@,$(TILE_VIEWS_INPUTS))
+$(TILE_BUILD)/views.stamp: $(TILE_BUILD)/$(TILE_LAST).stamp FORCE
+	$(call stamp,$@,$(TILE_VIEWS_INPUTS),$(TILE_LAST))
 
 # stages
 $(TILE_BUILD)/synth.v: $(TILE_BUILD)/synth.stamp
@@ -171,14 +174,14 @@ $(TILE_BUILD)/eco.odb: $(TILE_BUILD)/eco.stamp $(TILE_BUILD)/final.odb
 
 # One corner a session: with several loaded, every view gets the slow
 # corner's clock to output.
-$(TILE_BUILD)/views/rnea_tile.lef: $(TILE_BUILD)/views.stamp $(TILE_BUILD)/eco.odb
+$(TILE_BUILD)/views/rnea_tile.lef: $(TILE_BUILD)/views.stamp $(TILE_BUILD)/$(TILE_LAST).odb
 	mkdir -p $(TILE_BUILD)/views
 	$(foreach corner,WC TC BC,$(call TILE_BACKEND_ORFS,run,CORNER=$(corner) CORNERS= RUN_SCRIPT=$(CURDIR)/flow/rnea_tile/views.tcl \
-	  RUN_LOG_NAME_STEM=views_$(corner) VIEW_DB=$(CURDIR)/$(TILE_BUILD)/eco.odb VIEW_DIR=$(CURDIR)/$(TILE_BUILD)/views) &&) true
+	  RUN_LOG_NAME_STEM=views_$(corner) VIEW_DB=$(CURDIR)/$(TILE_BUILD)/$(TILE_LAST).odb VIEW_DIR=$(CURDIR)/$(TILE_BUILD)/views) &&) true
 
 # picture of the routed tile for the run records
-runs/rnea_tile_layout.png: $(TILE_BUILD)/eco.odb flow/rnea_tile/image.py
-	$(PYTHON_EXE) flow/rnea_tile/image.py $(TILE_BUILD)/eco.gds $@
+runs/rnea_tile_layout.png: $(TILE_BUILD)/$(TILE_LAST).odb flow/rnea_tile/image.py
+	$(PYTHON_EXE) flow/rnea_tile/image.py $(TILE_BUILD)/$(TILE_LAST).gds $@
 
 # CI: constraints in both modes, macros and supplies, then the floorplan and
 # scan targets
@@ -226,8 +229,8 @@ help::
 	@echo "  handoff          the hand-off views in build/handoff/"
 
 signoff: tile-views top-eco
-	signoff run signoff/rnea_tile.toml --out build/signoff/rnea_tile; tile=$$?; \
-	signoff run signoff/rbd_grad.toml --out build/signoff/rbd_grad; top=$$?; \
+	signoff run signoff/rnea_tile.toml -D stage=$(TILE_LAST) --out build/signoff/rnea_tile; tile=$$?; \
+	signoff run signoff/rbd_grad.toml -D tile_stage=$(TILE_LAST) --out build/signoff/rbd_grad; top=$$?; \
 	$(MAKE) -k checks; checks=$$?; \
 	exit $$((tile | top | checks))
 

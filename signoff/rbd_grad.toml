@@ -11,6 +11,7 @@ patience = 3
 [vars]
 tile_views = "build/rnea_tile/views"
 stage = "eco"
+tile_stage = "eco"
 
 # synth is the netlist before scan; odb and gds are the routed top with the
 # tile's layout merged in
@@ -45,7 +46,7 @@ model = ["tb/models/fakeram_256x128.sv"]
 [[macro]]
 name = "rnea_tile"
 lef = "$tile_views/rnea_tile.lef"
-gds = "build/rnea_tile/eco.gds"
+gds = "build/rnea_tile/$tile_stage.gds"
 lib = { slow = "$tile_views/rnea_tile_SS.lib", typical = "$tile_views/rnea_tile_TT.lib", fast = "$tile_views/rnea_tile_FF.lib" }
 
 # Scan port budgets in functional use, where scan_en is 0 and nothing

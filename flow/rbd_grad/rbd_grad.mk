@@ -19,7 +19,7 @@ TOP_ORFS = $(call orfs,TOP,$(1),TOP_RTL='$(abspath $(TOP_RTL))' TILE_VIEWS=$(abs
 # From the floorplan on, the stages read the back-end settings, which
 # include config.mk. TILE_GDS names the tile layout merged into the top's.
 TOP_BACKEND_CONFIG := flow/rbd_grad/backend.mk
-TILE_GDS ?= build/rnea_tile/eco.gds
+TILE_GDS ?= build/rnea_tile/$(TILE_LAST).gds
 TOP_BACKEND_ORFS = $(call TOP_ORFS,$(1),DESIGN_CONFIG=$(CURDIR)/$(TOP_BACKEND_CONFIG) \
   SCAN_CHAINS=$(CURDIR)/$(TOP_BUILD)/scan_chains.txt TILE_GDS=$(abspath $(TILE_GDS)) $(2))
 
