@@ -106,6 +106,11 @@ check                          bad input and what it printed
                                tied low: chain 0 fails (1,885 of 3,671 bits wrong), chain 1
                                passes; with one scan input tied low the chain trace stops
 ``model/tile_sim.py``          a corrupted program word is rejected (a model test)
+``scripts/unannotated.tcl``    the tile's signed-off SS SPEF with the net of
+(clock tree and flat timing)   ``g_unit[0].g_lane[0].u_lane/first_stage[3]`` taken out: that
+                               driver is reported as missing; on the whole SPEF nothing is,
+                               since the 462 dummy loads of the tree builder and the 4 unread
+                               inputs drive no load
 =============================  ===============================================================
 
 The clock tree, flat timing, SLVT share and channel scripts fail plainly when

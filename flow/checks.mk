@@ -8,10 +8,12 @@ CHECKS_THREADS := 4
 TILE_SIGNOFF_DIR ?= build/signoff/rnea_tile
 TOP_SIGNOFF_DIR ?= build/signoff/rbd_grad
 
-# Databases of the flows, after the last repair
-CHECKS_TILE_DB ?= build/rnea_tile/eco.odb
+# Databases of the flows, after the last repair unless TILE_LAST or TOP_LAST
+# names the final stage
+TOP_LAST ?= eco
+CHECKS_TILE_DB ?= build/rnea_tile/$(TILE_LAST).odb
 CHECKS_TILE_SYNTH_DB ?= build/rnea_tile/synth.odb
-CHECKS_TOP_DB ?= build/rbd_grad/eco.odb
+CHECKS_TOP_DB ?= build/rbd_grad/$(TOP_LAST).odb
 CHECKS_TOP_PLACED_DB ?= build/rbd_grad/place.odb
 CHECKS_TILE_CHAINS ?= build/rnea_tile/scan_chains.txt
 CHECKS_TOP_CHAINS ?= build/rbd_grad/scan_chains.txt

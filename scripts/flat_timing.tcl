@@ -72,12 +72,11 @@ if {[llength $spefs]} {
     }
     set parasitics "extracted (SPEF)"
 
-    # A net left out of the SPEF would be timed without wires.
-    sta::redirect_string_begin
-    report_parasitic_annotation
-    set annotation [sta::redirect_string_end]
-    if {![regexp {Found (\d+) unannotated} $annotation -> unannotated] || $unannotated > 0} {
-        check_fail "the SPEF misses nets: [string map {"\n" " "} [string trim $annotation]]"
+    # A net with loads left out of the SPEF would be timed without wires.
+    source [file join [file dirname [info script]] unannotated.tcl]
+    set missing [unannotated_loaded_drivers]
+    if {[llength $missing]} {
+        check_fail "the SPEF misses [llength $missing] loaded drivers: [lrange $missing 0 9]"
     }
 } elseif {[llength [info commands estimate_parasitics]]} {
     source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
