@@ -22,7 +22,8 @@ proc unannotated_loaded_drivers {} {
             lappend missing "$name (not found)"
             continue
         }
-        if {![llength $net]} continue
+        # an output left open (the dummy loads') has no net
+        if {![llength $net] || $net eq "NULL"} continue
         set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
         set ports [get_ports -quiet -of_objects $net -filter "direction == output"]
         if {[llength $loads] || [llength $ports]} {
