@@ -5,7 +5,8 @@ One row for each stage of a flow run that decided something, with its record
 beside it. Timing is in ps from the flow's own analysis at the stage reached:
 SS and FF together with the flow's constraints (scan controls free), ideal
 clocks at placement and propagated ones from the clock tree on. Hold is the
-worst hold slack, which the flow repairs to an 8 ps margin. Area is the
+worst hold slack, which the flow repairs to its margin (8 ps in the first back
+ends, 6 ps in the tile's second). Area is the
 standard-cell area without fillers and taps (the tile's core is 11,906 um2
 from back end 1 on).
 
@@ -109,10 +110,80 @@ from back end 1 on).
      - 0
      - 4,019 router markers in its second pass
      - n/a
+   * - rnea_tile back end 2 (`rnea_tile_backend_2.rst`_)
+     - clock tree and repair
+     - 5.5
+     - 0
+     - 6.0
+     - n/a
+     - n/a
+     - n/a
+   * - rnea_tile back end 2
+     - global route and repair
+     - 5.0
+     - 0
+     - 6.0
+     - 0
+     - n/a
+     - n/a
+   * - rnea_tile back end 2
+     - detailed route
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0 router markers
+     - n/a
+   * - rnea_tile back end 2
+     - final, extracted (whole sign-off)
+     - -15.5
+     - -33.1
+     - 1.9
+     - 0
+     - 0 (36 of 150 windows); LVS pass
+     - 8,128
+   * - rnea_tile back end 2
+     - last repair, stopped in routing
+     - 0.2 (repair step)
+     - n/a
+     - 4.1 (repair step)
+     - n/a
+     - 609,069 router markers, first pass
+     - n/a
+   * - rbd_grad back end 2 (`rbd_grad_backend_2.rst`_), early tile views
+     - detailed route, first attempt, stopped
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 27 Rect Only on M5 after nine passes
+     - n/a
+   * - rbd_grad back end 2
+     - detailed route, trunk at minimum width on M5
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0 router markers
+     - n/a
+   * - rbd_grad back end 2
+     - final, extracted (whole sign-off)
+     - -30.4
+     - -201.1
+     - 2.2 (func), -455.8 (shift)
+     - 0
+     - 0 (360 of 1,798 windows); LVS pass
+     - 4,442
 
 .. _trial_placement.rst: trial_placement.rst
 .. _rnea_tile_backend_1.rst: rnea_tile_backend_1.rst
 .. _rbd_grad_backend_1.rst: rbd_grad_backend_1.rst
+.. _rnea_tile_backend_2.rst: rnea_tile_backend_2.rst
+.. _rbd_grad_backend_2.rst: rbd_grad_backend_2.rst
 
-The layout picture (``rnea_tile_layout.png``) is drawn by ``make tile-image``
-from the GDS of the last repair, so it follows the first routed run.
+The layout picture of the tile (``rnea_tile_layout.png``) is drawn by ``make
+tile-image`` from the GDS of the tile's last database (back end 2, final);
+``rbd_grad_layout.png`` shows the top's globally routed placement of back
+end 1. ``signoff.csv`` holds the main figures of each level's last whole
+sign-off run, written by ``signoff run --record`` (back end 2 of both
+levels), which later runs compare against.

@@ -119,12 +119,3 @@ scheme = "qualified"
 from = ["u_status_crossing.hold"]
 to = ["u_status_crossing.status_out"]
 reason = "status word, loaded into the ring side through a clock gate opened by the synchronized request"
-
-# The tile's RTL ties its scan outputs low, so they read as unclocked there.
-# In the layout each is the last flop of a tile chain on core_clk, and it
-# reaches a scan output only through that chain.
-[[crossing]]
-scheme = "static"
-from = ["u_tile*.scan_out"]
-to = ["scan_out"]
-reason = "tile chain ends, constant in the tile's RTL and shifted on core_clk in the layout"

@@ -1,0 +1,28 @@
+name,figure,value
+rbd_grad,bench_horizon_cycles,31041
+rbd_grad,bench_knot_cycles,960
+rbd_grad,cell_area_um2,4442.37
+rbd_grad,core_area_um2,170434
+rbd_grad,die_area_um2,178179
+rbd_grad,excepted_endpoints,520
+rbd_grad,exceptions,15
+rbd_grad,hold_slack_ns,-0.455843
+rbd_grad,max_delays_ns,0.9375
+rbd_grad,period_ns,0.9375
+rbd_grad,power_mw,211.82
+rbd_grad,setup_slack_ns,-0.030449
+rbd_grad,synth_cells,23234
+rbd_grad,timed_endpoints,27682
+rbd_grad,wire_length_um,330891
+rnea_tile,cell_area_um2,8128.03
+rnea_tile,core_area_um2,11906.4
+rnea_tile,die_area_um2,12895
+rnea_tile,excepted_endpoints,0
+rnea_tile,exceptions,3
+rnea_tile,hold_slack_ns,0.001905
+rnea_tile,period_ns,0.9375
+rnea_tile,power_mw,19.4088
+rnea_tile,setup_slack_ns,-0.015503
+rnea_tile,synth_cells,53324
+rnea_tile,timed_endpoints,35134
+rnea_tile,wire_length_um,266596

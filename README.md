@@ -12,33 +12,42 @@ on ASAP7 for 1.0667 GHz (937.5 ps).
 
 ## Status
 
-**Not signed off.** No level has a `SIGNOFF PASS` yet: neither level has a
-routed database, so the whole sign-off has not run at either level. What
-stands today (figures from the runs recorded in `runs/`, commit `92e0471`):
+**Not signed off.** Both levels are routed to GDS and have had a whole
+sign-off run, and neither gives `SIGNOFF PASS`. The RTL is frozen (see the
+specification, RTL freeze). Figures below come from the runs recorded in
+`runs/` (`rnea_tile_backend_2.rst`, `rbd_grad_backend_2.rst`), made from
+commit `cb72e57` with the tile's final database (`TILE_LAST=final`).
 
-- The specification, interface and design review are written, and the
-  reference model, the RTL of both levels and both benches are complete at
-  full size (`LANES = 6`). Every bench run passes bit-exact against the model;
-  coverage and the mutant bars pass at both levels. The four-state reset
-  check passes at both levels, and the scan shift simulation passes through
-  both chains of the tile's scan-inserted netlist.
-- Both levels were placed at 937.5 ps on designed floorplans: the tile at
-  -36.9 ps worst slack, the top at +85.6 ps (SS, ideal clocks). CI is the
-  test command below.
-- The tile has scan (two chains), a clock tree and a global route with no
-  overflow and +5.0 ps of setup slack; its detailed route was stopped in its
-  third pass with 3,551 router markers left. The top has scan (19 chains), its
-  clock trunk and H-tree, and a global route on early tile views with no
-  overflow and -24.3 ps of setup slack; its detailed route was stopped in its
-  second pass with about 4,000 markers.
-- Open: detailed routing and GDS at both levels, the tile's clock skew (87 ps
-  against 80 ps at global route), the whole sign-off, IR drop, DRC and LVS,
-  and the hand-off views from routed databases. RTL is not frozen yet.
-  `signoff/pending` lists the known misses.
+- `rnea_tile`: routed with no router marker, GDS written. The whole sign-off
+  passes 23 checks, DRC, LVS and IR drop among them, and fails three: setup
+  -15.5 ps at SS on 4 endpoints (`slack`), clock slew 62.7 ps at TT against
+  60 ps on 5 flops (`clocks`), and signal slew over 320 ps on 102 to 134 pins
+  of the force file (`electrical`). The last repair on the routed tile closed
+  setup in its repair step, but its router re-routed the whole tile and was
+  stopped, so that repair is not in this layout.
+- `rbd_grad`: routed with no router marker on early tile views, GDS written
+  with the routed tile merged. Its whole sign-off run (on the tile's final layout) passes LVS,
+  routing, electrical limits, power, the benches, coverage and mutants, and
+  fails clocks (port skew 145 ps, clock slew 166 ps), IR drop (VSS 2.57%
+  against 2.5%), gatesim (a tile assertion fires in cycle 0 on the top's
+  synthesized netlist), equiv (the tiles' scan inputs, which the flow
+  rewires), rtl (the check could not read the top's RTL), crossings (one
+  stale entry of the configuration, since removed) and macros (the top was built on early
+  tile views); slack (setup -30.4 ps at SS, shift hold -455.8 ps on
+  scan_en) and levels are open in `signoff/pending`.
+- The own checks: the accumulate loop closes in all 48 lanes in flat timing across
+  both levels (+283.9 ps setup at SS, +10.1 ps hold at FF), but the flat
+  design misses setup by 30.5 ps at SS; clock insertion reaches 702.5 ps at
+  SS at a spine register (limit 595) and the block's skew is 281.7 ps (limit
+  100), while each tile's is 36.2 ps; the scan shift simulation passes
+  through all 2 chains of the tile and all 19 of the top; SLVT shares
+  (0.6%, 10.6%), the channels (11.66 um) and the tile's utilization at
+  freeze (58.0%) pass.
+- `signoff/pending` lists every miss with its figure and cause.
 
 The tile is larger than the plan's estimate: 53,324 cells at 6 lanes (39,510
-at 3 lanes), so the tile is about 143 x 90 um and the die 605 x 285 um rather
-than 460 x 240 um. We keep 6 lanes because 3 would miss the knot interval
+at 3 lanes), so the tile is 143 x 90 um and the die 616 x 289 um rather than
+460 x 240 um. We keep 6 lanes because 3 would miss the knot interval
 (`runs/rnea_tile_lanes.rst`).
 
 ## Targets and results
@@ -47,20 +56,20 @@ than 460 x 240 um. We keep 6 lanes because 3 would miss the knot interval
 |---|---|---|---|
 | knot interval | at most 960 cycles | 960 | top bench `workload` |
 | 32-knot horizon | at most 31,680 cycles | 31,041 | top bench `workload` |
-| results | bit-exact to the model | all 10 top and 4 tile runs pass | signoff `bench`, both levels |
+| results | bit-exact to the model | all 10 top and 4 tile runs pass on RTL; the tile's netlists pass, the top's synthesized netlist fails (an RTL assertion of the tile at cycle 0) | signoff `bench`, `gatesim` |
 | recursion bound | at most 7 cycles | 6 or 7 on all 30 marked loads | RTL assertion, schedule report |
-| setup at SS, 5% OCV, 28 ps | slack at least 0 | tile +5.0 ps, top -24.3 ps (estimates, global route) | `runs/*_backend_1.rst` |
-| hold at SS and FF | slack at least 0 | tile +8.0 ps (estimate, global route) | `runs/rnea_tile_backend_1.rst` |
-| accumulate loop, 48 lanes | closed in one cycle | tile alone: +260.8 ps worst of 6 (estimate); flat 48 lanes not run | flat timing script |
-| clock insertion | at most 595 ps | about 424 ps to the farthest tile flop in fresh timing sessions, but 826 to 867 ps in the tree builder's report and the clock tree script; unresolved (estimates) | `runs/rbd_grad_backend_1.rst` |
-| clock skew in a tile | at most 80 ps | 87 ps at SS (estimate) | `runs/rnea_tile_backend_1.rst` |
-| clock skew, block | at most 100 ps | not measured | |
-| tile utilization at RTL freeze | 58% | 58.0% (RTL not frozen) | `scripts/channels.py` |
+| setup at SS, 5% OCV, 28 ps | slack at least 0 | tile -15.5 ps; top -30.4 ps (25 endpoints) | signoff `slack` |
+| hold at SS and FF | slack at least 0 | tile +1.9 ps; top +2.2 ps in func, -455.8 ps in shift (scan_en) | signoff `slack` |
+| accumulate loop, 48 lanes | closed in one cycle | tile alone, 6 lanes: +283.9 ps setup (SS), +10.1 ps hold (FF); all 48 lanes flat across both levels: +283.9 ps setup (SS), +10.1 ps hold (FF); the whole design flat: -30.5 ps setup at SS | `make checks` flat timing |
+| clock insertion | at most 595 ps | tile alone 288.5 ps (SS); block, flat: 702.5 ps at SS at a spine register (557.5 at TT, 477.0 at FF); tile flops 564.5 to 637.6 ps at SS | `make checks` clock tree |
+| clock skew in a tile | at most 80 ps | 36.2 ps (SS), 31.6 ps (FF) | `make checks` clock tree |
+| clock skew, block | at most 100 ps | 281.7 ps at SS, 195.9 ps at FF | `make checks` clock tree |
+| tile utilization at RTL freeze | 58% | 58.0% of the core by synthesized cells; 68.6% placed after scan, tree and repair | `scripts/channels.py`, signoff `placement` |
 | channels between tiles | at most 12 um | 11.66 um | `scripts/channels.py` |
-| SLVT share | at most 35% a level | tile 0.6%, top 13.4% | `scripts/vt_share.py` |
-| static IR drop | 2.5% top, 0.5% tile | not run | |
-| DRC, LVS | clean | not run | |
-| cells | tile 52,000, top 30,000 planned | tile 53,324, top 23,168 (synthesis) | `runs/trial_placement.rst` |
+| SLVT share | at most 35% a level | tile 0.6%, top 10.6% | `scripts/vt_share.py` |
+| static IR drop | 2.5% top, 0.5% tile | tile 0.43%; top VSS 2.57%, VDD within 2.5% | signoff `ir` |
+| DRC, LVS | clean | tile both pass; top both pass (DRC on 360 of 1,798 windows; the memories are black boxes) | signoff `drc`, `lvs` |
+| cells | tile 52,000, top 30,000 planned | tile 53,324, top 23,168 (synthesis) | signoff `size` |
 
 ## Layout of the repository
 
@@ -87,9 +96,17 @@ OpenROAD, Verilator, Icarus Verilog, KLayout and Python 3 with pytest.
 ## Building and testing
 
 The test command is `make ci` (what `.ci/run` calls). It runs the model
-tests, the four-state reset check, `signoff run --only lock,design,bench` with
-mutants at both levels, the tile's flow through global placement with its
+tests, the four-state reset check, `signoff run --only lock,design,bench,coverage,mutants`
+at both levels, the tile's flow through global placement with its
 checks, and `signoff run --early` at both levels.
 
 `make help` lists the flow targets. `make signoff` rebuilds every level from
-a clean checkout to GDS and runs the whole sign-off.
+a clean checkout to GDS, the last repairs included, and runs the whole
+sign-off and then `make -k checks` (clock tree, flat timing, SLVT share,
+channels and utilization, scan shift). The tile's last repair does not
+finish yet (its router re-routes the whole tile), so the runs above were made
+with `TILE_LAST=final`, which gives the views, the top and sign-off the
+tile's final database instead. A whole run takes about 2.5 hours for the
+tile and 2 hours for the top on 8 and 6 threads, most of it in detailed
+routing. `make -k checks TILE_LAST=final TOP_LAST=final` runs the own checks
+on those databases.
