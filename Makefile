@@ -238,10 +238,10 @@ signoff: tile-views top-eco
 HANDOFF := build/handoff
 handoff:
 	mkdir -p $(HANDOFF)/rbd_grad $(HANDOFF)/rnea_tile
-	cp build/rbd_grad/eco.gds build/signoff/rbd_grad/layout/final.v $(HANDOFF)/rbd_grad/
+	cp build/rbd_grad/$(TOP_LAST).gds build/signoff/rbd_grad/layout/final.v $(HANDOFF)/rbd_grad/
 	cp build/signoff/rbd_grad/parasitics/*.spef constraints/rbd_grad_func.sdc constraints/rbd_grad_shift.sdc $(HANDOFF)/rbd_grad/
 	cp -r build/signoff/rbd_grad/timing $(HANDOFF)/rbd_grad/timing
-	ABSTRACT_DB=build/rbd_grad/eco.odb ABSTRACT_LEF=$(HANDOFF)/rbd_grad/rbd_grad.lef \
+	ABSTRACT_DB=build/rbd_grad/$(TOP_LAST).odb ABSTRACT_LEF=$(HANDOFF)/rbd_grad/rbd_grad.lef \
 	  openroad -no_splash -exit flow/common/abstract.tcl
 	cp $(TILE_BUILD)/views/rnea_tile.lef $(TILE_BUILD)/views/rnea_tile_SS.lib $(TILE_BUILD)/views/rnea_tile_TT.lib \
 	  $(TILE_BUILD)/views/rnea_tile_FF.lib $(HANDOFF)/rnea_tile/

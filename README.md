@@ -109,4 +109,6 @@ with `TILE_LAST=final`, which gives the views, the top and sign-off the
 tile's final database instead. A whole run takes about 2.5 hours for the
 tile and 2 hours for the top on 8 and 6 threads, most of it in detailed
 routing. `make -k checks TILE_LAST=final TOP_LAST=final` runs the own checks
-on those databases.
+on those databases, and `make handoff TILE_LAST=final TOP_LAST=final`
+collects the hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC and
+timing reports) in `build/handoff/`.
