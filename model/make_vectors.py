@@ -13,7 +13,7 @@ from model import top
 from model.cordic import cordic
 from model.fixed import pack_values, to_q12
 from model.program import evaluate, program
-from model.schedule import ProgramWord, default_schedule
+from model.schedule import LANES, ProgramWord, default_schedule
 from model.tile_sim import Job, Round, TileSim, check
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -179,7 +179,13 @@ def tile_cases(schedule, light, heavy):
         raise SystemExit("tile case extremes shows no saturation")
 
     # Heavy runs whose first clips come from vector unit 1, so that tau_sat
-    # depends on that unit's clip flags alone for some torques.
+    # depends on that unit's clip flags alone for some torques. A tile of
+    # 3 lanes has one unit, and no such case.
+    if schedule.units < 2:
+        stale = os.path.join(CASES, "tile", "unit_clip")
+        if os.path.isdir(stale):
+            shutil.rmtree(stale)
+        return
     rng = random.Random(30)
     jobs = [(0, 15, 0, 0), (1, 15, 0, 0), (1, 12, 0, 0), (1, 9, 1, 0), (1, 15, 0, 0), (0, 15, 0, 0)]
     trace = write_tile_case("unit_clip", tile_rounds(rng, jobs, heavy=True), heavy, schedule)
@@ -245,7 +251,7 @@ def top_cases(light, heavy):
 
 
 def main():
-    schedule = default_schedule(6)
+    schedule = default_schedule(LANES)
     with open(PACKAGE, "w") as handle:
         handle.write(package_text(schedule))
     light = armmod.light_arm().image()

@@ -876,7 +876,12 @@ class UnitWord:
         return word
 
 
-def default_schedule(lanes=6):
+# Lanes a tile: the size nearest the planned cell count at trial synthesis
+# (runs/rnea_tile_lanes.rst); rtl/rbd_pkg.sv holds the same LANES.
+LANES = 3
+
+
+def default_schedule(lanes=LANES):
     """The project's schedule: the stored placement at 6 lanes, list scheduling at 3."""
     if lanes == 6:
         return Schedule(6, stretch=read_placement()[0], placement=read_placement())
@@ -886,7 +891,7 @@ def default_schedule(lanes=6):
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Modulo schedule of the RNEA program")
     parser.add_argument("--report", action="store_true", help="print the schedule figures")
-    parser.add_argument("--lanes", type=int, default=6, choices=(3, 6))
+    parser.add_argument("--lanes", type=int, default=LANES, choices=(3, 6))
     parser.add_argument("--search", type=int, metavar="SEED",
                         help="search a new 6-lane placement and store it")
     args = parser.parse_args(argv)

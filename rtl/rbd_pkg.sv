@@ -2,7 +2,7 @@
 package rbd_pkg;
 
   // lanes work in threes, one per vector component
-  localparam int LANES = 6;
+  localparam int LANES = 3;
   localparam int UNITS = LANES / 3;
   localparam int II = (UNITS == 2) ? 240 : 480;
   localparam int ROUND_BITS = 9;

@@ -17,7 +17,16 @@ CORNERS = {"clock": ["SS", "TT", "FF"], "timing": ["SS", "FF"]}
 TITLES = {"clock": "clock tree", "timing": "flat timing"}
 TILE = "rnea_tile"
 TOP = "rbd_grad"
-LANES_PER_TILE = 6
+def _package_lanes():
+    """LANES from the RTL package, so that the lane count has one source."""
+    path = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "rtl", "rbd_pkg.sv")
+    match = re.search(r"localparam\s+int\s+LANES\s*=\s*(\d+)\s*;", open(path).read())
+    if not match:
+        raise SystemExit(f"run_sta: no LANES in {path}")
+    return int(match.group(1))
+
+
+LANES_PER_TILE = _package_lanes()
 MEMORIES = ["fakeram_256x64", "fakeram7_128x64", "fakeram_256x128"]
 TIME_LIMIT = 3600
 

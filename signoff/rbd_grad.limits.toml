@@ -57,10 +57,13 @@ load_ff = 10.0
 [power]
 macro_mw = { fakeram_256x64 = 6.0, fakeram7_128x64 = 6.0, fakeram_256x128 = 10.0 }
 
+# Throughput at LANES = 3, the size nearest the planned cell count at trial
+# synthesis: one knot every 1,920 cycles, which the requirements accept at
+# 3 lanes (960 at 6).
 [[goal]]
 figure = "bench_knot_cycles"
-max = 960
+max = 1920
 
 [[goal]]
 figure = "bench_horizon_cycles"
-max = 31680                        # 32 knots of 960 cycles, plus one knot interval of fill
+max = 63360                        # 32 knots of 1,920 cycles, plus one knot interval of fill

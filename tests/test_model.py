@@ -14,7 +14,7 @@ from model import top
 from model.cordic import cordic
 from model.fixed import round_sat, to_q12
 from model.program import evaluate, float_rnea, preload_entries, program
-from model.schedule import ProgramWord, default_schedule
+from model.schedule import LANES, ProgramWord, default_schedule
 from model.tile_sim import Job, Round, TileSim, check
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -22,7 +22,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 @pytest.fixture(scope="module")
 def schedule():
-    return default_schedule(6)
+    return default_schedule(LANES)
 
 
 # number format

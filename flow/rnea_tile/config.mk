@@ -31,9 +31,9 @@ export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE =
 export ABC_AREA ?= 0
 
-# The program store (256 words of 98 bits) is read as a ROM and mapped to
-# logic; the force file is flops by design.
-export SYNTH_MEMORY_MAX_BITS = 25088
+# The program store (512 words of 58 bits at 3 lanes) is read as a ROM and
+# mapped to logic; the force file is flops by design.
+export SYNTH_MEMORY_MAX_BITS = 29696
 
 # floorplan
 export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/rnea_tile/floorplan.tcl
