@@ -37,10 +37,15 @@ module cordic (
   logic signed [25:0] quadrant_angle;
   logic signed [25:0] remainder;
 
-  logic signed [19:0] x [ITERATIONS+1];
-  logic signed [19:0] y [ITERATIONS+1];
-  logic signed [19:0] z [ITERATIONS+1];
-  logic [1:0]         quadrant [ITERATIONS+1];
+  // The stage registers are packed, so that each element stays a register on
+  // its own stage's gated clock rather than a memory word. Packed elements
+  // are unsigned, so the stages read them through signed copies.
+  logic [ITERATIONS:0][19:0] x;
+  logic [ITERATIONS:0][19:0] y;
+  logic [ITERATIONS:0][19:0] z;
+  logic [ITERATIONS:0][1:0]  quadrant;
+  logic signed [19:0]        x_last;
+  logic signed [19:0]        y_last;
 
   logic signed [20:0] cosine_q16;
   logic signed [20:0] sine_q16;
@@ -106,34 +111,43 @@ module cordic (
 
   // rotation stages
   for (genvar i = 0; i < ITERATIONS; i++) begin : g_iteration
-    logic rotate_up;
-    assign rotate_up = !z[i][19];
+    logic signed [19:0] x_in;
+    logic signed [19:0] y_in;
+    logic signed [19:0] z_in;
+    logic               rotate_up;
+    assign x_in = $signed(x[i]);
+    assign y_in = $signed(y[i]);
+    assign z_in = $signed(z[i]);
+    assign rotate_up = !z_in[19];
     always_ff @(posedge stage_clk[i+4]) begin
-      x[i+1] <= rotate_up ? x[i] - (y[i] >>> i) : x[i] + (y[i] >>> i);
-      y[i+1] <= rotate_up ? y[i] + (x[i] >>> i) : y[i] - (x[i] >>> i);
-      z[i+1] <= rotate_up ? z[i] - $signed(ATAN[20*i+:20]) : z[i] + $signed(ATAN[20*i+:20]);
+      x[i+1] <= rotate_up ? x_in - (y_in >>> i) : x_in + (y_in >>> i);
+      y[i+1] <= rotate_up ? y_in + (x_in >>> i) : y_in - (x_in >>> i);
+      z[i+1] <= rotate_up ? z_in - $signed(ATAN[20*i+:20]) : z_in + $signed(ATAN[20*i+:20]);
       quadrant[i+1] <= quadrant[i];
     end
   end
 
   // quadrant restore and round to Q12
+  assign x_last = $signed(x[ITERATIONS]);
+  assign y_last = $signed(y[ITERATIONS]);
+
   always_comb begin
     case (quadrant[ITERATIONS])
       2'd0: begin
-        cosine_q16 = 21'(x[ITERATIONS]);
-        sine_q16 = 21'(y[ITERATIONS]);
+        cosine_q16 = 21'(x_last);
+        sine_q16 = 21'(y_last);
       end
       2'd1: begin
-        cosine_q16 = -21'(y[ITERATIONS]);
-        sine_q16 = 21'(x[ITERATIONS]);
+        cosine_q16 = -21'(y_last);
+        sine_q16 = 21'(x_last);
       end
       2'd2: begin
-        cosine_q16 = -21'(x[ITERATIONS]);
-        sine_q16 = -21'(y[ITERATIONS]);
+        cosine_q16 = -21'(x_last);
+        sine_q16 = -21'(y_last);
       end
       default: begin
-        cosine_q16 = 21'(y[ITERATIONS]);
-        sine_q16 = -21'(x[ITERATIONS]);
+        cosine_q16 = 21'(y_last);
+        sine_q16 = -21'(x_last);
       end
     endcase
   end

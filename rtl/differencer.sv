@@ -42,8 +42,8 @@ module differencer
   logic [4:0]  next_knot;
   logic [1:0]  next_round;
   logic        next_slot;
-  logic [4:0]  slot_knot [2];
-  logic [1:0]  slot_round [2];
+  logic [1:0][4:0] slot_knot;
+  logic [1:0][1:0] slot_round;
   logic        next_clk;
 
   // first stage: differences
@@ -57,8 +57,8 @@ module differencer
   logic               a_clk;
 
   // second stage: scaled entries
-  logic [125:0]       word [2][4];
-  logic [3:0]         flag [2];
+  logic [1:0][3:0][125:0] word;
+  logic [1:0][3:0]    flag;
   logic signed [29:0] scaled [4];
   logic [17:0]        entry [4];
   logic [3:0]         clipped;

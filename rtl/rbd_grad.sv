@@ -117,7 +117,7 @@ module rbd_grad
   logic [7:0]          tile_tau_valid;
   logic [TAU_BITS-1:0] tile_tau [8];
   logic [7:0]          tau_valid;
-  logic [TAU_BITS-1:0] tau [8];
+  logic [7:0][TAU_BITS-1:0] tau;
   logic [143:0]        tau_data;
   logic [7:0]          tau_sat;
   logic                tau_west_clk;
@@ -138,6 +138,7 @@ module rbd_grad
   logic [31:0]  location_full;
   logic         drain_valid_port;
   logic [1:0]   jac_enable;
+  logic [1:0]   jac_write_held;
   logic [7:0]   jac_address;
 
   // memory ports and tile buses
@@ -437,8 +438,8 @@ module rbd_grad
     .tau_sat(tile_tau[0][0]),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(2'b00),
-    .scan_out()
+    .scan_in(scan_in[1:0]),
+    .scan_out(scan_out[1:0])
   );
 
   rnea_tile u_tile1 (
@@ -459,8 +460,8 @@ module rbd_grad
     .tau_sat(tile_tau[1][0]),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(2'b00),
-    .scan_out()
+    .scan_in(scan_in[3:2]),
+    .scan_out(scan_out[3:2])
   );
 
   rnea_tile u_tile2 (
@@ -481,8 +482,8 @@ module rbd_grad
     .tau_sat(tile_tau[2][0]),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(2'b00),
-    .scan_out()
+    .scan_in(scan_in[5:4]),
+    .scan_out(scan_out[5:4])
   );
 
   rnea_tile u_tile3 (
@@ -503,8 +504,8 @@ module rbd_grad
     .tau_sat(tile_tau[3][0]),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(2'b00),
-    .scan_out()
+    .scan_in(scan_in[7:6]),
+    .scan_out(scan_out[7:6])
   );
 
   rnea_tile u_tile4 (
@@ -525,8 +526,8 @@ module rbd_grad
     .tau_sat(tile_tau[4][0]),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(2'b00),
-    .scan_out()
+    .scan_in(scan_in[9:8]),
+    .scan_out(scan_out[9:8])
   );
 
   rnea_tile u_tile5 (
@@ -547,8 +548,8 @@ module rbd_grad
     .tau_sat(tile_tau[5][0]),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(2'b00),
-    .scan_out()
+    .scan_in(scan_in[11:10]),
+    .scan_out(scan_out[11:10])
   );
 
   rnea_tile u_tile6 (
@@ -569,8 +570,8 @@ module rbd_grad
     .tau_sat(tile_tau[6][0]),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(2'b00),
-    .scan_out()
+    .scan_in(scan_in[13:12]),
+    .scan_out(scan_out[13:12])
   );
 
   rnea_tile u_tile7 (
@@ -591,8 +592,8 @@ module rbd_grad
     .tau_sat(tile_tau[7][0]),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(2'b00),
-    .scan_out()
+    .scan_in(scan_in[15:14]),
+    .scan_out(scan_out[15:14])
   );
 
   // torque quarter stages
@@ -669,22 +670,34 @@ module rbd_grad
   assign jac_enable[1] = (jac_write & jac_write_memory) | (jac_read & jac_read_memory);
   assign jac_address = jac_write ? jac_write_address : jac_read_address;
 
-  sram_256x128 u_jac_mem0 (
+  // Each write is held for a cycle beside its memory and then takes the
+  // memory's port, so the drain port waits for held writes as well.
+  sram_256x128 #(
+    .WRITE_STAGE(1'b1)
+  ) u_jac_mem0 (
     .clk(core_clk),
+    .reset(core_reset),
+    .test_enable(scan_en),
     .enable(jac_enable[0]),
     .write(jac_write & !jac_write_memory),
     .address(jac_address),
     .write_data(jac_write_data),
-    .read_data(jac_read_data[0])
+    .read_data(jac_read_data[0]),
+    .write_held(jac_write_held[0])
   );
 
-  sram_256x128 u_jac_mem1 (
+  sram_256x128 #(
+    .WRITE_STAGE(1'b1)
+  ) u_jac_mem1 (
     .clk(core_clk),
+    .reset(core_reset),
+    .test_enable(scan_en),
     .enable(jac_enable[1]),
     .write(jac_write & jac_write_memory),
     .address(jac_address),
     .write_data(jac_write_data),
-    .read_data(jac_read_data[1])
+    .read_data(jac_read_data[1]),
+    .write_held(jac_write_held[1])
   );
 
   // drain port
@@ -698,7 +711,7 @@ module rbd_grad
     .knot_written(knot_written),
     .written_location(written_location),
     .written_last(written_last),
-    .write_active(jac_write),
+    .write_active(jac_write | (|jac_write_held)),
     .read_enable(jac_read),
     .read_memory(jac_read_memory),
     .read_address(jac_read_address),
@@ -709,7 +722,7 @@ module rbd_grad
 
   assign drain_valid = drain_valid_port & !core_reset_sync;
 
-  // Scan chains are stitched by the flow.
-  assign scan_out = '0;
+  // top chains on ports 16 to 18, stitched by the flow
+  assign scan_out[18:16] = '0;
 
 endmodule

@@ -313,6 +313,7 @@ module rnea_tile
   // minus 2 and the consumer's at the load plus 3, at most 7 cycles apart.
   // Preload entries are not lane results, and in the first round after
   // reset there is no older run to read, so such loads are not measured.
+  logic reset_seen = 1'b0;
   int cycle_count;
   int written_at [2][SLOT_ENTRIES];
   logic from_lane [2][SLOT_ENTRIES];
@@ -332,6 +333,14 @@ module rnea_tile
     end
   end
 
+  // Checks start after the first reset, because gate-level runs begin from
+  // random register states and reset itself is random until then.
+  always_ff @(posedge core_clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   assign writers = {preload_valid, unit_write};
 
   for (genvar unit = 0; unit < UNITS; unit++) begin : g_chain
@@ -340,7 +349,7 @@ module rnea_tile
   end
 
   always_ff @(posedge core_clk) begin
-    if (!reset) begin
+    if (reset_seen && !reset) begin
       if (|chain_load_a && read_present_a && from_lane[read_slot_a][word.ra]) begin
         assert (cycle_count - written_at[read_slot_a][word.ra] <= 2)
           else $error("recursion bound: port A load of entry %0d.%0d is %0d cycles from its producer's accumulate", read_slot_a, word.ra, cycle_count - written_at[read_slot_a][word.ra] + 5);
