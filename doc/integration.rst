@@ -6,30 +6,71 @@ a LEF abstract, a netlist with SPEF, timing reports and the SDC of each mode.
 The eight ``rnea_tile`` copies inside it are delivered as their own abstract
 (LEF, and Liberty at SS, TT and FF) so that the block can be re-timed flat.
 
+The block is 537.84 x 264.60 um, fixed at RTL freeze. Its eight tiles are
+123.552 x 77.760 um each, in two rows of four around a spine that holds the
+five SRAMs and the top logic. With 3 lanes a tile, the block delivers one
+7x14 Jacobian block every 1,920 cycles (1.8 us at 937.5 ps). The top bench's
+``workload`` run measures 61,758 cycles (57.9 us) for a horizon of 32 knots,
+from the start command to the last word at the drain port, against a limit
+of 63,360 cycles.
+
 Clock entry
 -----------
 
-``core_clk`` enters at the south-west corner of the block, from the memory
-PLL beyond it. Its period is 937.5 ps, one eighth of the 8,533 MT/s LPDDR5X
-data rate. The block's own tree budgets at most 595 ps of insertion from the
-corner pin to any flop, with at most 100 ps of skew across the block and 80 ps
-inside a tile. The SoC's tree should therefore balance the block's
-``core_clk`` pin against the memory side with that insertion in mind.
+``core_clk`` enters at the south-west corner of the block, on M5 at the south
+edge 2.16 um from the corner, from the memory PLL beyond it. Its period is
+937.5 ps, one eighth of the 8,533 MT/s LPDDR5X data rate. Inside the block a
+trunk runs from that pin to the spine centre, and an H-tree from there to the
+tiles and the spine's local trees.
 
-``ring_clk`` (100 MHz) enters on the south edge near the same corner and is
-asynchronous to ``core_clk``. In scan shift both clocks run at 100 MHz.
+The specification allows at most 595 ps of insertion at SS from the corner
+pin to any flop, with at most 100 ps of skew across the block and 80 ps inside
+a tile. Its clock budget plans every flop at 450 to 550 ps at SS: the tile
+pins at 200 to 250 ps and the tile's own tree at 250 to 300 ps, with the
+spine's registers aligned to the tiles. These are planning estimates, and
+the flow's figures at the tree stage are estimates as well, since they time
+every clock wire as M5. The extracted insertion of the 3-lane block is to be
+measured by the sign-off run. Until then the SoC's tree should balance the
+block's ``core_clk`` pin against the memory side with about 500 ps of
+insertion inside the block, and take 595 ps as the latest case.
+
+``ring_clk`` (100 MHz) enters on the south edge, in the channel between the
+first two south tiles, and is asynchronous to ``core_clk``. In scan shift both
+clocks run at 100 MHz.
 
 Modes
 -----
 
-========  ====================================================================
-mode      settings
-========  ====================================================================
-``func``  ``scan_en`` = 0 and ``test_mode`` = 0
-``shift`` both clocks at 10 ns; ``test_mode`` = 1; ``scan_en`` is a timed
-          input with a 4 ns budget, so the switch between shift and capture
-          is timed
-========  ====================================================================
+=========  ===================================================================
+mode       settings
+=========  ===================================================================
+``func``   ``scan_en`` = 0 and ``test_mode`` = 0
+``shift``  both clocks at 10 ns; ``test_mode`` = 1; ``scan_en`` is a timed
+           input with a 4 ns budget, so the switch between shift and capture
+           is timed
+=========  ===================================================================
+
+With ``test_mode`` at 1 the reset pins cannot clear the reset synchronizers,
+so scan keeps control of every flop, and ``scan_en`` opens every clock gate.
+
+Scan chains
+-----------
+
+The block has full scan in 19 chains, all shifting at 10 ns. Every stage
+inverts, since the scan flops have only an inverted output.
+
+=========  ===============================================  ==============
+chain      flops                                            clock
+=========  ===============================================  ==============
+0 to 15    tile n's chain c, on ``scan_in[2n+c]`` and        ``core_clk``
+           ``scan_out[2n+c]`` (two chains a tile)
+16, 17     the top's own flops on ``core_clk``, in a west   ``core_clk``
+           and an east half
+18         the ring's flops                                 ``ring_clk``
+=========  ===============================================  ==============
+
+The chain lists, one flop a line, are written by the flow for each level. The
+chain lengths of the 3-lane block are to be measured by the sign-off run.
 
 Interfaces and budgets
 ----------------------
@@ -55,4 +96,5 @@ only if its own grid adds nothing; the SoC must account its package and bump
 drop separately.
 
 For the drop analysis each 256x64 and 128x64 SRAM counts 6 mW and each
-256x128 SRAM 10 mW at full rate. These are estimates.
+256x128 SRAM 10 mW at full rate. These are estimates, and so is every timing
+figure on a memory path, since the SRAMs have a typical-corner view only.
