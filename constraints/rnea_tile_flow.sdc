@@ -5,3 +5,8 @@ source [file join [file dirname [info script]] rnea_tile_func.sdc]
 # shift paths (QN to SI, scan_en to SE and to the clock-gate test enables)
 # at the functional period. Sign-off sets them per mode.
 unset_case_analysis [get_ports {scan_en test_mode}]
+
+# The specification allows 320 ps of signal slew at every corner. Repair
+# aims 20 ps below it, because wide select nets (the force file's read
+# ports) lose that much between estimate and extraction.
+set_max_transition 300 [current_design]

@@ -42,6 +42,13 @@ model = ["tb/models/fakeram7_128x64.sv"]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
 
+# Test mode: a shift seen at the ring output, then a horizon after both resets.
+# It stands here until the bench's run list in the design file takes it.
+[[extra_bench]]
+top = "rbd_grad_tb"
+files = ["tb/rbd_grad_tb.sv"]
+plusargs = ["+test=test_mode"]
+
 # the hardened tile, placed eight times
 [[macro]]
 name = "rnea_tile"
@@ -65,9 +72,9 @@ modes = ["func"]
 input_ns = [0.0, 0.1]
 output_ns = [0.0, 0.1]
 
-# The flow swaps every flop for its scan twin, stitches the top's three
-# chains by location, and wires the tiles' chains to the top's ports. The
-# RTL ties the tiles' scan inputs and the top's scan outputs low.
+# The flow swaps every flop for its scan twin and stitches the top's three
+# chains (16 to 18) by location. The RTL wires the tiles' chains to ports 0
+# to 15 and ties scan_out[16] to scan_out[18] low.
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

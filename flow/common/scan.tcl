@@ -3,6 +3,9 @@
 #   scan_flops ?PATTERN?                   scan flops whose instance name matches PATTERN, with placed centres
 #   scan_order FLOPS CHAINS ?STRIP?        FLOPS split by x into CHAINS balanced groups, each ordered in
 #                                          north-south strips of STRIP um, snaking so it starts and ends north
+#   scan_order_by_clock FLOPS CHAINS ?STRIP?
+#                                          the same snake, but flops on one clock net stay together, so
+#                                          that neighbours in a chain share a clock gate
 #   scan_stitch INPUT OUTPUT FLOPS         one chain from input port INPUT through FLOPS to output port OUTPUT
 #   scan_write_chains FILE DESIGN CHAINS   the chain list, one flop a line: chain, position, instance
 #
@@ -100,6 +103,75 @@ proc scan_order {flops chains {strip 8.0}} {
         lappend groups $ordered
     }
     return $groups
+}
+
+# Shift links are direct QN to SI wires, so any skew between two
+# neighbours' clocks turns into a hold repair. Flops are first grouped by
+# the net on their clock pin (a clock gate's output, or the root clock), the
+# groups are visited in snake order of their centres, and each group is
+# walked in the same snake order. Chains break at the group edge nearest
+# an even split, or mid-group if that edge is far off.
+proc scan_snake_key {x y west width count} {
+    set index [expr {min($count - 1, max(0, int(($x - $west) / $width)))}]
+    set along [expr {$index % 2 ? $y : -$y}]
+    return [list $index $along]
+}
+
+proc scan_order_by_clock {flops chains {strip 8.0}} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set xs [lmap flop $flops {lindex $flop 1}]
+    set west [tcl::mathfunc::min {*}$xs]
+    set east [tcl::mathfunc::max {*}$xs]
+    set count [expr {max(1, round(($east - $west) / ($strip * $dbu) / 2.0)) * 2 * $chains}]
+    set width [expr {max(1, ($east - $west + 1) / double($count))}]
+
+    set groups [dict create]
+    foreach flop $flops {
+        set net [[[lindex $flop 0] findITerm CLK] getNet]
+        set key [expr {$net eq "NULL" ? "" : [$net getName]}]
+        dict lappend groups $key [concat $flop [scan_snake_key [lindex $flop 1] [lindex $flop 2] $west $width $count]]
+    }
+
+    set visits {}
+    dict for {key members} $groups {
+        set x 0.0
+        set y 0.0
+        foreach member $members {
+            set x [expr {$x + [lindex $member 1]}]
+            set y [expr {$y + [lindex $member 2]}]
+        }
+        set size [llength $members]
+        set centre [scan_snake_key [expr {$x / $size}] [expr {$y / $size}] $west $width $count]
+        set walk [lsort -integer -index 3 [lsort -real -index 4 $members]]
+        lappend visits [list {*}$centre [lmap member $walk {lindex $member 0}]]
+    }
+    set visits [lsort -integer -index 0 [lsort -real -index 1 $visits]]
+
+    set ordered {}
+    set edges {}
+    foreach visit $visits {
+        lappend ordered {*}[lindex $visit 2]
+        lappend edges [llength $ordered]
+    }
+
+    set total [llength $ordered]
+    set result {}
+    set first 0
+    for {set chain 1} {$chain <= $chains} {incr chain} {
+        set target [expr {$chain * $total / $chains}]
+        set last $total
+        if {$chain < $chains} {
+            set last [lindex $edges 0]
+            foreach edge $edges {
+                if {abs($edge - $target) < abs($last - $target)} { set last $edge }
+            }
+            if {abs($last - $target) > $total / (4 * $chains)} { set last $target }
+        }
+        lappend result [lrange $ordered $first [expr {$last - 1}]]
+        set first $last
+    }
+    utl::info FLW 937 "scan: [dict size $groups] clock groups in [llength $result] chains of [join [lmap chain $result {llength $chain}] {, }] flops"
+    return $result
 }
 
 # A cell of its own at each scan port, placed at the pin, keeps the port

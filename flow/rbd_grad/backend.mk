@@ -2,6 +2,9 @@
 # routing and finishing. Synthesis reads config.mk alone.
 include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 
+# the tile's clock arrival at its flops, for the top's tree
+export TILE_CLOCK ?= $(TILE_VIEWS)/rnea_tile_clock_SS.txt
+
 # corners
 # Repair sees SS and FF together, each with the tile's and the memories'
 # views of its own corner.
@@ -24,7 +27,9 @@ export SCAN_CHAINS ?= $(PROJECT_ROOT)/build/rbd_grad/scan_chains.txt
 export PRE_CTS_TCL = $(FLOW_TOP)/clock.tcl
 export POST_CTS_TCL = $(FLOW_TOP)/post_clock.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+# Small clusters keep the leaf slew under the specification's 60 ps at TT.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
+  -sink_clustering_size 16 -sink_clustering_max_diameter 30 \
   -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx12f_ASAP7_75t_L
 
 # repair

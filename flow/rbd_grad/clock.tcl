@@ -1,6 +1,6 @@
 # Top clock structure before the tree builder: a trunk from the south-west
-# pin to the spine centre, an H-tree to the tile pins and to four local taps,
-# and the memories' clock pins set aside
+# pin to the spine centre, an H-tree to the tile pins, local taps at the
+# spine's register groups, and the memories' clock pins set aside
 
 source $::env(FLOW_TOP)/geometry.tcl
 
@@ -39,10 +39,10 @@ proc clock_point {x y} {
     return [list $x $y]
 }
 
-proc clock_buffer {name point input} {
+proc clock_buffer {name point input {master BUFx16f_ASAP7_75t_L}} {
     set dbu $top::dbu
     set block [ord::get_db_block]
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] $name]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
     lassign $point x y
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $inst setPlacementStatus PLACED
@@ -97,13 +97,14 @@ set root [clock_buffer clock_root [list $centre_x $top::spine_middle] $net]
 # The root feeds a buffer halfway between each pair of tile columns, and
 # each of those a buffer on the centre line of its two columns. A column
 # buffer drives the clock pins of its south and north tiles, which face
-# each other across the spine, and the tap of the spine's local tree.
+# each other across the spine, and the taps of the spine's local trees
+# nearest to it.
 set column_x {}
 for {set column 0} {$column < 4} {incr column} {
     lappend column_x [expr {[top::tile_x $column] + $top::tile_width / 2}]
 }
 set tree_nets [list $root]
-set taps {}
+set legs {}
 foreach side {west east} first {0 2} {
     set x [expr {([lindex $column_x $first] + [lindex $column_x [expr {$first + 1}]]) / 2}]
     set branch [clock_buffer clock_$side [clock_point $x $top::spine_middle] $root]
@@ -112,26 +113,76 @@ foreach side {west east} first {0 2} {
         set x [lindex $column_x $column]
         set leg [clock_buffer clock_column$column [clock_point $x $top::spine_middle] $branch]
         lappend tree_nets $leg
+        lappend legs $leg
         foreach tile [list $column [expr {$column + 4}]] {
             [[$block findInst u_tile$tile] findITerm core_clk] connect $leg
         }
-        lappend taps [clock_buffer clock_tap$column [clock_point [expr {$x + 2.0}] $top::spine_middle] $leg]
     }
 }
 
-# local trees
-# Every other sink goes to the tap of its column. The tree builder then
-# buffers each tap's net and every gated net below it.
-set bounds [list [expr {([lindex $column_x 0] + [lindex $column_x 1]) / 2}] $centre_x \
-    [expr {([lindex $column_x 2] + [lindex $column_x 3]) / 2}]]
+# local taps
+# The spine's sinks are split into groups by k-means on their placed
+# centres, and each group gets a tap at its centre, fed from the nearest
+# column buffer. Short local trees then start where their registers are,
+# and post_clock.tcl aligns each tap with the tiles' flops.
+set tap_count 8
+set points {}
 foreach iterm $spine_pins {
     set box [[$iterm getInst] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    set column 0
-    foreach bound $bounds {
-        if {$x > $bound} { incr column }
+    lappend points [list $iterm [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+        [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+set sorted [lsort -real -index 1 $points]
+set centres {}
+for {set tap 0} {$tap < $tap_count} {incr tap} {
+    set point [lindex $sorted [expr {(2 * $tap + 1) * [llength $sorted] / (2 * $tap_count)}]]
+    lappend centres [lrange $point 1 2]
+}
+for {set pass 0} {$pass < 20} {incr pass} {
+    set members [lrepeat $tap_count {}]
+    foreach point $points {
+        lassign $point iterm x y
+        set best 0
+        set distance inf
+        for {set tap 0} {$tap < $tap_count} {incr tap} {
+            lassign [lindex $centres $tap] centre_x centre_y
+            set length [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+            if {$length < $distance} {
+                set distance $length
+                set best $tap
+            }
+        }
+        lset members $best [concat [lindex $members $best] [list $point]]
     }
-    $iterm connect [lindex $taps $column]
+    for {set tap 0} {$tap < $tap_count} {incr tap} {
+        set group [lindex $members $tap]
+        if {![llength $group]} continue
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach point $group {
+            set sum_x [expr {$sum_x + [lindex $point 1]}]
+            set sum_y [expr {$sum_y + [lindex $point 2]}]
+        }
+        lset centres $tap [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+    }
+}
+set taps {}
+for {set tap 0} {$tap < $tap_count} {incr tap} {
+    set group [lindex $members $tap]
+    if {![llength $group]} continue
+    lassign [lindex $centres $tap] x y
+    set column 0
+    for {set index 1} {$index < 4} {incr index} {
+        if {abs($x - [lindex $column_x $index]) < abs($x - [lindex $column_x $column])} {
+            set column $index
+        }
+    }
+    set tap_net [clock_buffer clock_tap$tap [clock_point $x $y] [lindex $legs $column] BUFx12f_ASAP7_75t_L]
+    lappend taps $tap_net
+    foreach point $group {
+        [lindex $point 0] connect $tap_net
+    }
+    utl::info FLW 962 [format "clock: tap %d at (%.1f, %.1f) um on column %d, %d sinks" $tap $x $y $column [llength $group]]
 }
 
 # Double width and spacing on the trunk and the H-tree, which the builder

@@ -16,7 +16,7 @@ export ABC_CLOCK_PERIOD_IN_PS = 937.5
 # hardened tile and memories
 # The tile's Liberty names it as a cell, so synthesis keeps every copy as a
 # black box, and the memories likewise.
-TILE_VIEWS ?= $(PROJECT_ROOT)/build/rnea_tile/views
+export TILE_VIEWS ?= $(PROJECT_ROOT)/build/rnea_tile/views
 TOP_MEMORIES = fakeram_256x64 fakeram7_128x64 fakeram_256x128
 export ADDITIONAL_LEFS = $(TILE_VIEWS)/rnea_tile.lef \
   $(foreach memory,$(TOP_MEMORIES),$(FLOW_HOME)/platforms/asap7/lef/$(memory).lef)
@@ -30,9 +30,8 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER ?= WC
 
 # synthesis
-# Unpacked arrays in the RTL are pipeline registers, each stage on its own
-# gated clock, which memory_map can't turn into flops. The memories are
-# macros, so slang infers none.
+# The memories are macros, so slang infers none, and any register array
+# stays flops.
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_SLANG_ARGS = --no-implicit-memories
 # Hierarchy is kept, so the broadcast registers at the quarter points are not

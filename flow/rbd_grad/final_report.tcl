@@ -25,8 +25,13 @@ set report $::env(TOP_REPORTS)/$::env(REPORT_NAME)_$mode.rpt
 set summary {}
 foreach corner $::env(CORNERS) {
     foreach {side label} {max setup min hold} {
-        set path [lindex [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1] 0]
-        set slack [expr {$path eq "" ? "none" : [format %.1f [sta::time_sta_ui [$path slack]]]}]
+        # one path a group, and the worst over the groups
+        set worst ""
+        foreach path [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1] {
+            set value [sta::time_sta_ui [$path slack]]
+            if {$worst eq "" || $value < $worst} { set worst $value }
+        }
+        set slack [expr {$worst eq "" ? "none" : [format %.1f $worst]}]
         lappend summary [format "%-5s %-5s %-5s worst slack %8s ps" $mode $corner $label $slack]
     }
 }

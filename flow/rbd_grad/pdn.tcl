@@ -19,9 +19,10 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offse
 
 # M7 straps
 # The tiles' own straps end on M6 and run east-west, like M8, so vertical M7
-# straps make the vias into them. A pair every 21.6 um takes 5% of the M7
-# tracks, which the top also needs for its signals.
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 1.616 -pitch 21.6 -offset 5.0
+# straps make the vias into them. A pair every 10.8 um takes 10% of the M7
+# tracks. At 21.6 um the VSS drop over a tile was 2.57%, just over the
+# specification's 2.5%.
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 1.616 -pitch 10.8 -offset 5.0
 
 # supply mesh
 # Wide M8 and M9 straps spread each bump's current. Every 16 um bump covers

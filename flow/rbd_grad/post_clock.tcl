@@ -53,6 +53,95 @@ source $::env(TOP_FLOW_SDC)
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
+# Local trees against the tiles
+# The builder balances neither the clock gates' trees within a tap nor the
+# taps against the tiles, whose flops hang a whole tile tree below their
+# clock pins. First each gated branch is delayed to the latest register of
+# its tap, then each tap is delayed so that its registers centre on the
+# tiles' flops, from the tile's own clock arrival (TILE_CLOCK). A tap later
+# than the tiles delays the tiles' pins of every column instead.
+source $::env(FLOW_COMMON)/clock_balance.tcl
+set stream [open $::env(TILE_CLOCK)]
+if {![regexp {min ([-0-9.]+) mean ([-0-9.]+) max ([-0-9.]+)} [read $stream] -> tile_min tile_mean tile_max]} {
+    utl::error FLW 972 "clock: no tile clock arrival in $::env(TILE_CLOCK)"
+}
+close $stream
+set delay_cell BUFx2_ASAP7_75t_L
+
+proc tap_spreads {} {
+    set spreads {}
+    dict for {tap arrivals} [clock_branches core_clk {clock_tap*}] {
+        dict set spreads $tap [clock_spread $arrivals]
+    }
+    return $spreads
+}
+
+proc tile_window {tile_min tile_max} {
+    set earliest inf
+    set latest -inf
+    for {set tile 0} {$tile < 8} {incr tile} {
+        set arrival [get_property [get_pins u_tile$tile/core_clk] arrival_max_rise]
+        set earliest [expr {min($earliest, $arrival + $tile_min)}]
+        set latest [expr {max($latest, $arrival + $tile_max)}]
+    }
+    return [list $earliest $latest]
+}
+
+# gated branches within each tap
+set latest_of [dict create]
+dict for {tap spread} [tap_spreads] {
+    dict set latest_of $tap [lindex $spread 2]
+}
+set step [clock_step_delay [get_pins [lindex [dict keys $latest_of] 0]/A] $delay_cell]
+set inserted 1
+dict for {gate arrivals} [clock_branches core_clk {ICG*}] {
+    set clock_pin [get_pins $gate/CLK]
+    set tap [clock_branch_of $clock_pin {clock_tap*}]
+    if {$tap eq ""} continue
+    set gap [expr {[dict get $latest_of [get_full_name $tap]] - [lindex [clock_spread $arrivals] 2]}]
+    if {$gap > $step} {
+        incr inserted [clock_delay_chain [list $clock_pin] [expr {min(int($gap / $step), 8)}] $delay_cell]
+    }
+}
+estimate_parasitics -placement
+utl::info FLW 963 [format "clock: %d delay cells of %.1f ps ahead of clock gates" $inserted $step]
+
+# taps and tiles, in two passes, since a chain's cells load each other
+for {set pass 0} {$pass < 2} {incr pass} {
+    lassign [tile_window $tile_min $tile_max] earliest latest
+    set centre [expr {($earliest + $latest) / 2}]
+    set spreads [tap_spreads]
+    set late 0.0
+    dict for {tap spread} $spreads {
+        lassign $spread first mean last
+        set late [expr {max($late, ($first + $last) / 2 - $centre)}]
+    }
+    if {$late > $step} {
+        for {set column 0} {$column < 4} {incr column} {
+            set pins [list [get_pins u_tile$column/core_clk] [get_pins u_tile[expr {$column + 4}]/core_clk]]
+            clock_delay_chain $pins 1 BUFx12f_ASAP7_75t_L
+            set driver [get_pins clock_balance_$::clock_balance_serial/A]
+            clock_delay_chain [list $driver] [expr {int($late / $step)}] $delay_cell
+        }
+        estimate_parasitics -placement
+        lassign [tile_window $tile_min $tile_max] earliest latest
+        set centre [expr {($earliest + $latest) / 2}]
+    }
+    dict for {tap spread} $spreads {
+        lassign $spread first mean last
+        set gap [expr {$centre - ($first + $last) / 2}]
+        if {$gap > $step} {
+            clock_delay_chain [list [get_pins $tap/A]] [expr {int($gap / $step)}] $delay_cell
+        }
+    }
+    estimate_parasitics -placement
+}
+lassign [tile_window $tile_min $tile_max] earliest latest
+utl::info FLW 964 [format "clock: tile flops %.1f to %.1f ps at SS (tile tree %.1f to %.1f)" $earliest $latest $tile_min $tile_max]
+dict for {tap spread} [tap_spreads] {
+    utl::info FLW 965 [format "clock: %s registers %.1f to %.1f ps, mean %.1f" $tap [lindex $spread 0] [lindex $spread 2] [lindex $spread 1]]
+}
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -13,9 +13,16 @@ TOP_RTL ?= $(shell $(PYTHON) flow/common/rtl_files.py --top rbd_grad --stop=rnea
   $(wildcard rtl/rbd_pkg.sv rtl/rnea_schedule_pkg.sv) \
   $(filter-out rtl/rbd_pkg.sv rtl/rnea_schedule_pkg.sv,$(wildcard rtl/*.sv)))
 TILE_VIEWS ?= build/rnea_tile/views
-TOP_TILE_VIEWS := $(TILE_VIEWS)/rnea_tile.lef $(TILE_VIEWS)/rnea_tile_SS.lib
+# Synthesis keeps the tile as a black box and needs only its pins; timing
+# from the floorplan on reads its Liberty.
+TOP_TILE_VIEWS := $(TILE_VIEWS)/rnea_tile.lef
+TOP_TILE_TIMING := $(TILE_VIEWS)/rnea_tile_SS.lib $(TILE_VIEWS)/rnea_tile_FF.lib
+# The tile's clock arrival at its flops, which the top's tree is balanced
+# to. It may come from a later tile database than the views.
+TILE_CLOCK ?= $(TILE_VIEWS)/rnea_tile_clock_SS.txt
 TOP_SDC := constraints/rbd_grad_func.sdc constraints/rbd_grad_shift.sdc
-TOP_ORFS = $(call orfs,TOP,$(1),TOP_RTL='$(abspath $(TOP_RTL))' TILE_VIEWS=$(abspath $(TILE_VIEWS)) $(2))
+TOP_ORFS = $(call orfs,TOP,$(1),TOP_RTL='$(abspath $(TOP_RTL))' TILE_VIEWS=$(abspath $(TILE_VIEWS)) \
+  TILE_CLOCK=$(abspath $(TILE_CLOCK)) $(2))
 # From the floorplan on, the stages read the back-end settings, which
 # include config.mk. TILE_GDS names the tile layout merged into the top's.
 TOP_BACKEND_CONFIG := flow/rbd_grad/backend.mk
@@ -24,14 +31,15 @@ TOP_BACKEND_ORFS = $(call TOP_ORFS,$(1),DESIGN_CONFIG=$(CURDIR)/$(TOP_BACKEND_CO
   SCAN_CHAINS=$(CURDIR)/$(TOP_BUILD)/scan_chains.txt TILE_GDS=$(abspath $(TILE_GDS)) $(2))
 
 TOP_SYNTH_INPUTS := $(TOP_RTL) $(TOP_SDC) $(TOP_TILE_VIEWS) $(TOP_CONFIG) flow/common/orfs.mk
-TOP_FLOORPLAN_INPUTS := $(TOP_BUILD)/synth.stamp flow/rbd_grad/geometry.tcl flow/rbd_grad/floorplan.tcl \
+TOP_FLOORPLAN_INPUTS := $(TOP_BUILD)/synth.stamp $(TOP_TILE_TIMING) flow/rbd_grad/geometry.tcl flow/rbd_grad/floorplan.tcl \
   flow/rbd_grad/pins.tcl flow/rbd_grad/macros.tcl flow/common/floorplan.tcl $(TOP_BACKEND_CONFIG) \
   constraints/rbd_grad_flow.sdc flow/common/scan.tcl flow/rbd_grad/scan_swap.tcl
 TOP_PDN_INPUTS := $(TOP_BUILD)/floorplan.stamp flow/rbd_grad/pdn.tcl
 TOP_GLOBAL_PLACE_INPUTS := $(TOP_BUILD)/pdn.stamp flow/common/global_connect.tcl flow/rbd_grad/scan_stitch.tcl
 TOP_PLACE_INPUTS := $(TOP_BUILD)/global_place.stamp flow/rbd_grad/resize_pre.tcl flow/rbd_grad/resize_post.tcl \
   flow/rbd_grad/place_report.tcl flow/common/reports.tcl
-TOP_CTS_INPUTS := $(TOP_BUILD)/place.stamp flow/rbd_grad/clock.tcl flow/rbd_grad/post_clock.tcl
+TOP_CTS_INPUTS := $(TOP_BUILD)/place.stamp flow/rbd_grad/clock.tcl flow/rbd_grad/post_clock.tcl \
+  flow/common/clock_balance.tcl $(TILE_CLOCK)
 TOP_GRT_INPUTS := $(TOP_BUILD)/cts.stamp flow/rbd_grad/route_setup.tcl
 TOP_ROUTE_INPUTS := $(TOP_BUILD)/grt.stamp flow/rbd_grad/detail_route_setup.tcl
 TOP_FINAL_INPUTS := $(TOP_BUILD)/route.stamp $(TILE_GDS) flow/rbd_grad/final_report.tcl
@@ -224,10 +232,11 @@ top-bumps: $(TOP_BUILD)/pdn.odb
 # Early tile views, for a top built before the tile is routed: one corner a
 # session, from the tile's globally routed database. The tile's database is
 # read as it is and never rebuilt from here.
+TILE_VIEW_DB ?= build/rnea_tile/grt.odb
 top-tile-views: flow/rbd_grad/tile_views.tcl
-	test -f build/rnea_tile/grt.odb
+	test -f $(TILE_VIEW_DB)
 	mkdir -p $(TOP_BUILD)/tile_views
 	$(foreach corner,WC TC BC,$(call orfs,TILE,run,TILE_RTL=x CORNER=$(corner) CORNERS= NUM_CORES=2 \
 	  WORK_HOME=$(CURDIR)/$(TOP_BUILD)/tile_views/orfs RUN_SCRIPT=$(CURDIR)/flow/rbd_grad/tile_views.tcl \
-	  RUN_LOG_NAME_STEM=views_$(corner) VIEW_DB=$(CURDIR)/build/rnea_tile/grt.odb \
+	  RUN_LOG_NAME_STEM=views_$(corner) VIEW_DB=$(CURDIR)/$(TILE_VIEW_DB) \
 	  VIEW_DIR=$(CURDIR)/$(TOP_BUILD)/tile_views) &&) true

@@ -1,41 +1,41 @@
-# Top scan chains after global placement: the tiles' sixteen chains on
-# scan_in[0..15], two chains of core flops and one of ring flops
+# Top scan chains after global placement: two chains of core flops and one
+# of ring flops, beside the tiles' sixteen chains on scan_in[0..15]
 
 source $::env(FLOW_COMMON)/scan.tcl
 
 set block [ord::get_db_block]
 
 # tile chains
-# The RTL ties every tile's scan_in low and leaves its scan_out open. Tile n
-# takes ports 2n and 2n + 1.
+# The RTL wires tile n's chains to ports 2n and 2n + 1. Each tile pin must
+# reach its port's net, directly or through the buffers that timing-driven
+# placement puts on long nets.
+proc scan_port_net {net {depth 0}} {
+    if {[llength [$net getBTerms]]} { return $net }
+    if {$depth > 12} { return NULL }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        foreach other [$inst getITerms] {
+            set other_net [$other getNet]
+            if {$other_net eq "NULL" || $other_net eq $net || [$other_net isSpecial]} continue
+            if {[$other getIoType] eq [$iterm getIoType]} continue
+            set found [scan_port_net $other_net [expr {$depth + 1}]]
+            if {$found ne "NULL"} { return $found }
+        }
+    }
+    return NULL
+}
+
 for {set tile 0} {$tile < 8} {incr tile} {
     set inst [$block findInst u_tile$tile]
     foreach chain {0 1} {
         set port [expr {2 * $tile + $chain}]
-
-        set input [$inst findITerm "scan_in\[$chain\]"]
-        set tie_net [$input getNet]
-        $input disconnect
-        scan_remove_tie $tie_net "u_tile$tile/scan_in\[$chain\]"
-        set bterm [$block findBTerm "scan_in\[$port\]"]
-        set buffer [scan_port_buffer $bterm "scan_in${port}_buffer"]
-        [$buffer findITerm A] connect [$bterm getNet]
-        set net [odb::dbNet_create $block "scan_in${port}_chain"]
-        [$buffer findITerm Y] connect $net
-        $input connect $net
-
-        set output [$inst findITerm "scan_out\[$chain\]"]
-        if {[$output getNet] ne "NULL"} {
-            utl::error FLW 950 "scan: u_tile$tile/scan_out\[$chain\] is already connected"
+        foreach {pin bterm} [list scan_in\[$chain\] scan_in\[$port\] scan_out\[$chain\] scan_out\[$port\]] {
+            set net [[$inst findITerm $pin] getNet]
+            if {$net eq "NULL" || [scan_port_net $net] ne [[$block findBTerm $bterm] getNet]} {
+                utl::error FLW 950 "scan: u_tile$tile/$pin is not wired to port $bterm"
+            }
         }
-        set bterm [$block findBTerm "scan_out\[$port\]"]
-        set port_net [$bterm getNet]
-        scan_remove_tie $port_net "scan_out\[$port\]"
-        set buffer [scan_port_buffer $bterm "scan_out${port}_buffer"]
-        [$buffer findITerm Y] connect $port_net
-        set net [odb::dbNet_create $block "scan_out${port}_chain"]
-        [$buffer findITerm A] connect $net
-        $output connect $net
     }
 }
 

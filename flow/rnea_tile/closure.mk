@@ -4,13 +4,18 @@
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/rnea_tile/clock.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/rnea_tile/post_clock.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+# Clusters of at most 16 sinks within 30 um keep the leaf slew under the
+# specification's 60 ps at TT (50 um clusters reached 62.7 ps).
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
+  -sink_clustering_size 16 -sink_clustering_max_diameter 30 \
   -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx12f_ASAP7_75t_L
 
 # repair
-# Hold keeps 6 ps at each corner, of which flat timing at the top takes
-# 4 to 6 ps.
-export SETUP_SLACK_MARGIN = 5
+# Setup keeps 30 ps after the tree and at global route, because the routed
+# tile came out 20 ps worse than its global route (+5.0 to -15.5 ps), and a
+# last repair on the routed tile should have little left to do. Hold keeps
+# 6 ps at each corner, of which flat timing at the top takes 4 to 6 ps.
+export SETUP_SLACK_MARGIN = 30
 export HOLD_SLACK_MARGIN = 6
 
 # routing

@@ -1,8 +1,9 @@
-# Two scan chains of the tile, stitched by location after global placement
+# Two scan chains of the tile, stitched by clock group and location after
+# global placement
 
 source $::env(FLOW_COMMON)/scan.tcl
 
-set chains [scan_order [scan_flops] 2]
+set chains [scan_order_by_clock [scan_flops] 2]
 foreach index {0 1} flops $chains {
     scan_stitch "scan_in\[$index\]" "scan_out\[$index\]" $flops
 }
