@@ -79,7 +79,8 @@
       "+test=crossing_resets",
       "+test=backpressure +seed=3",
       "+test=load_rules",
-      "+test=registers"
+      "+test=registers",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/spec.rst",

@@ -45,7 +45,8 @@
       "+test=stream",
       "+test=clip",
       "+test=extremes",
-      "+test=reset"
+      "+test=reset",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/spec.rst",

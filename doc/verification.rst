@@ -21,7 +21,14 @@ Tile bench
 
 ``tb/rnea_tile_tb.sv`` drives START, PRELOAD and CONST beats as the
 specification's broadcast timing gives them, and compares every torque
-(value, joint, slot and ``tau_sat``) in order.
+(value, joint, slot and ``tau_sat``) in order. The round length comes from
+the package's II, so the bench runs at either lane count. Its watchdog is set
+by each stream from that stream's rounds and stalls, plus three rounds.
+
+Two port rules are checked in every run. The torque registers (``tau_data``,
+``tau_joint``, ``tau_slot``, ``tau_sat``) load only with a torque, so they must
+not change while ``tau_valid`` is 0. In reset they read 0, with ``tau_valid``
+at 0.
 
 ================  ==============================================================
 run               what it covers
@@ -33,13 +40,28 @@ run               what it covers
 ``extremes``      operands over the whole Q12 range, so that every lane takes
                   extreme products and clips
 ``reset``         a reset in mid-stream, then the whole stream again
+``test_mode``     the clip case, then ``test_mode`` alone and ``scan_en`` alone
+                  (the torque registers hold), then both for three cycles (every
+                  gate opens and the idle result path, all zero, is loaded), and
+                  the clip case again
 ================  ==============================================================
+
+The ``test_mode`` run is listed as an extra bench in the tile's sign-off
+configuration until the design file's run list takes it.
 
 Top bench
 ---------
 
 ``tb/rbd_grad_tb.sv`` loads through the load port, programs the ring, starts
-horizons and drains the Jacobians, comparing every drain word.
+horizons and drains the Jacobians, comparing every drain word. Its waits are
+derived from the knot interval (four rounds of the package's II). A horizon of
+N knots may take (5N + 16) / 4 knot intervals to drain, and each run's
+watchdog gives it twice its knots plus a fixed time for its ring traffic.
+
+In every run, a drain word is held with ``drain_valid`` until it is taken, and
+``drain_data`` does not change while ``drain_valid`` is 0. ``ring_out_data``
+does not change while ``ring_out_valid`` is 0. These checks pause during a
+reset and while ``scan_en`` is 1.
 
 =====================  =========================================================
 run                    what it covers
@@ -60,58 +82,148 @@ run                    what it covers
 ``load_rules``         rejected headers, a load to a busy knot buffer, a start
                        that must wait for its load, the load counter
 ``registers``          register reset values, k and N range errors, W1C
+``test_mode``          ``test_mode`` alone holds the ring output; with ``scan_en``
+                       as well, one ring edge loads the idle input byte into
+                       ``ring_out_data``; then both resets and a one-knot horizon
 =====================  =========================================================
 
-Figures of the ``workload`` run: ``knot_cycles`` 960 and ``horizon_cycles``
-31,041 against the specification's 960 and 31,680.
+The ``test_mode`` run is listed as an extra bench in the top's sign-off
+configuration until the design file's run list takes it.
+
+Figures of the ``workload`` run at 3 lanes (II 480): ``knot_cycles`` 1,920 and
+``horizon_cycles`` 61,758 against the specification's 1,920 and 63,360.
 
 Mutants that survive
 --------------------
 
-Both benches meet signoff's mutant bars (default seed). These survivors were
-analysed and no test at the ports can catch them:
+At 3 lanes (default seed, with the ``test_mode`` runs) the top meets both
+mutant bars: 28 of 30 caught over all modules and 18 of 20 in control logic.
+The tile meets the control bar (19 of 20) and misses the bar over all modules
+by one mutant (25 of 30, with 26 needed). The ``test_mode`` runs and the port
+hold checks catch the tile's test enable stuck at 0 (tile 95), which survived
+before. The survivors and what each needs:
 
-* Test-enable pins of clock gates stuck at 0 (tile 4 and 96, top 10). The
-  pin is active only in scan shift, which the scan shift simulation covers.
-* Clock-gate enables that only open a gate more often (top 1 and 22), and a
-  reset term missing from a gate whose enable already covers every bit of its
-  bank (tile 13, top 105). They change power, not values.
-* A lane control gate that leaves a stale value in a result component which
-  the program never reads (tile 105).
-* Force-file write enables stuck on for an offset that is rewritten by the
-  next preload before any read (tile 29, top 6), and a write-data priority that
-  matters only when the schedule's reserved preload cycles are broken (tile
-  100, which the tile's own write-port assertion reports).
-* A tile taking every beat as a CONST beat (top 106). No program word reads
-  the constant bus in round cycles 0 to 10, and every later load has its own
-  CONST beat.
-* The status resent over and over with the same value (top 109). It delays
-  a change by at most one handshake, and the specification sets no bound on
-  that delay.
+=======  =============================================  ===========================================
+mutant   change                                         status
+=======  =============================================  ===========================================
+tile 4   test enable stuck at 0 at one force-file       seen only in scan shift. Every entry is
+         entry gate                                     written before it is read, so a shifted
+                                                        entry never reaches a torque. The scan shift
+                                                        simulation on the netlist breaks at that
+                                                        entry's flops.
+tile 7   one bit of a slot 1 entry's z value stuck at   not equivalent. Port B loads this z value
+         0 on read port B                               into X and lane 2 takes X2 times ONE, so
+                                                        the bit reaches a result. Whether any later
+                                                        read uses that result's z value has not been
+                                                        traced yet.
+tile 12  reset inverted in the gate of a unit's result  equivalent. The gate is then always open.
+         control pipeline                               Only stage 5 is used, and only with its
+                                                        ``last`` bit, which was shifted in with the
+                                                        same fields either way. In reset the gate
+                                                        is closed only when ``last`` is 0 at every
+                                                        stage.
+tile 13  carry of bit 15 of the accumulate adder taken  not equivalent. It adds 2^16 to an accumulate
+         as generate or propagate                       whose two carry-save words propagate across
+                                                        bits 15 to 0, which the vectors have not
+                                                        given. Needs a vector case with such an
+                                                        accumulate in lane 2.
+tile 27  a write-enable term stuck at 1 for entry 7 of  equivalent under the specification's
+         slot 1                                         broadcast timing. The idle write address is
+                                                        the preload register's offset, which is 7
+                                                        only in the cycle in which item 7 itself is
+                                                        written.
+top 5    slot compare stuck at 1 for entry 8 of slot 0  equivalent for the generated program. Offset
+                                                        8 (qdd of joints 3 to 5) is only preloaded
+                                                        and is read only in round cycles 266 to 332
+                                                        of the run's own first round. Slot 1's
+                                                        preload, which also hits the entry, comes in
+                                                        round cycles 1 to 10 of the next round.
+top 11   one propagate bit of the accumulate adder      as tile 13.
+         stuck at 0
+top 106  every beat taken as a CONST beat               equivalent. No program word reads the
+                                                        constant bus in round cycles 0 to 10, and
+                                                        every later load has its own CONST beat.
+top 108  status resent over and over with the same      changes only the timing of a status
+         value                                          transfer, for which the specification sets
+                                                        no bound.
+=======  =============================================  ===========================================
+
+Liberty views
+-------------
+
+``scripts/liberty_check.py`` compares the tile's Liberty view of one corner
+with the tile's own timing at that corner. One session reads the layout
+netlist, the platform Liberty of the corner and the extracted SPEF. A second
+session reads a wrapper that holds only the Liberty cell, with every pin on a
+top port of the same name. Both read the views SDC with propagated clocks and
+then drop its derates, because ``write_timing_model`` characterises the view
+without them. The SDC counts the port budgets from the register clock pin
+nearest the mean arrival, which the Liberty cell does not have, so the
+wrapper's slacks are moved by that pin's arrival in the flat session. Every
+port's worst setup and hold slack must agree within 10 ps, and a missing
+port, an unread input or a failed session fails the check. ``make handoff``
+runs it at SS, TT and FF.
+
+The views of the 6-lane tile fail it at every corner:
+
+======  ===========  ==========  ============  ===========
+corner  input setup  input hold  output setup  output hold
+======  ===========  ==========  ============  ===========
+SS      -47.0 ps     49.3 ps     106.4 ps      -78.9 ps
+TT      -41.9 ps     43.9 ps     78.6 ps       -63.2 ps
+FF      -39.1 ps     42.2 ps     63.6 ps       -53.3 ps
+======  ===========  ==========  ============  ===========
+
+The figures are the worst difference of each class (view less layout). An
+SS view that OpenSTA writes from the same netlist and SPEF agrees on every
+input within 0.1 ps, so the inputs' error lies in how the views are written.
+Its outputs still differ by 28 ps in setup and 50 ps in hold, because
+``write_timing_model`` keeps only the late clock-to-output delay of a port.
 
 Own checks seen to fail
 -----------------------
 
 Each of the project's own checks was run once on a bad input and failed:
 
-=============================  ===============================================================
-check                          bad input and what it printed
-=============================  ===============================================================
-``scripts/xcheck.py``          ``--no-reset`` (both reset pins held high): control outputs
-                               unknown in every cycle at the top, sequencer state unknown in
-                               the tile, ``XCHECK FAIL: rbd_grad, rnea_tile``
-``scripts/check_floorplan.py`` a scratch copy of the placed tile with ``tau_valid`` moved to
-                               the west edge on M4: ``FAIL pin sides``, ``FAIL pin order``
-``scripts/scan_shift.py``      a scratch netlist with the scan enable of one flop of chain 0
-                               tied low: chain 0 fails (1,885 of 3,671 bits wrong), chain 1
-                               passes; with one scan input tied low the chain trace stops
-``model/tile_sim.py``          a corrupted program word is rejected (a model test)
-``scripts/unannotated.tcl``    the tile's signed-off SS SPEF with the net of
-(clock tree and flat timing)   ``g_unit[0].g_lane[0].u_lane/first_stage[3]`` taken out: that
-                               driver is reported as missing; on the whole SPEF nothing is,
-                               since the 462 dummy loads of the tree builder and the 4 unread
-                               inputs drive no load
-=============================  ===============================================================
+==============================  ===============================================================
+check                           bad input and what it printed
+==============================  ===============================================================
+``scripts/xcheck.py``           ``--no-reset`` (both reset pins held high): control outputs
+                                unknown in every cycle at the top, sequencer state unknown in
+                                the tile, ``XCHECK FAIL: rbd_grad, rnea_tile``
+``scripts/check_floorplan.py``  a scratch copy of the placed tile with ``tau_valid`` moved to
+                                the west edge on M4: ``FAIL pin sides``, ``FAIL pin order``
+``scripts/scan_shift.py``       a scratch netlist with the scan enable of one flop of chain 0
+                                tied low: chain 0 fails (1,885 of 3,671 bits wrong), chain 1
+                                passes; with one scan input tied low the chain trace stops
+``model/tile_sim.py``           a corrupted program word is rejected (a model test)
+tile bench watchdog             a scratch copy of the bench whose deadline leaves out the drain
+                                rounds: ``watchdog: cycle 15469 passed`` (``stream``)
+tile bench: torque hold         scratch RTL with the torque register gate's enable tied to 1:
+                                ``torque registers changed without tau_valid`` in every run
+tile bench: reset value         scratch RTL with the reset term of that gate tied to 0:
+                                ``mid-stream reset: torque registers ... not their reset value``
+tile ``test_mode`` run          scratch RTL with that gate's test enable tied to 0:
+                                ``shift in test mode: torque registers ... not their reset value``
+top bench: ring output hold     scratch RTL with the ring output gate's enable tied to 1:
+                                ``ring_out_data changed from 52 to 00 without ring_out_valid``
+top ``test_mode`` run           scratch RTL with that gate's test enable tied to 0:
+                                ``shift in test mode: ring_out_data 52, not the idle input 00``
+top bench: drain hold           scratch RTL in which ``drain_valid`` does not wait for
+                                ``drain_ready``: ``drain_valid fell before the word was taken``
+                                (``backpressure``)
+``scripts/unannotated.tcl``     the tile's signed-off SS SPEF with the net of
+(clock tree and flat timing)    ``g_unit[0].g_lane[0].u_lane/first_stage[3]`` taken out: that
+                                driver is reported as missing; on the whole SPEF nothing is,
+                                since the 462 dummy loads of the tree builder and the 4 unread
+                                inputs drive no load
+``scripts/liberty_check.py``    a view written from the 6-lane tile's netlist and SPEF with the
+(Liberty views)                 hold arc of ``job_valid`` scaled by 1.2: ``job_valid hold: 119.2
+                                ps flat, 101.2 ps from the Liberty``, ``FAIL SS``. The same view
+                                unscaled agrees on every input within 0.1 ps
+==============================  ===============================================================
 
 The clock tree, flat timing, SLVT share and channel scripts fail plainly when
 their inputs are missing; they have not yet been run on a bad layout.
+The top bench's watchdog, now derived from the knot interval, has not yet been
+seen to fire.

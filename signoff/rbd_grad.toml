@@ -42,13 +42,6 @@ model = ["tb/models/fakeram7_128x64.sv"]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
 
-# Test mode: a shift seen at the ring output, then a horizon after both resets.
-# It stands here until the bench's run list in the design file takes it.
-[[extra_bench]]
-top = "rbd_grad_tb"
-files = ["tb/rbd_grad_tb.sv"]
-plusargs = ["+test=test_mode"]
-
 # the hardened tile, placed eight times
 [[macro]]
 name = "rnea_tile"

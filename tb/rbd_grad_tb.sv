@@ -35,6 +35,9 @@ module rbd_grad_tb;
   localparam logic [31:0] ERROR_RING_FRAME = 32'h4;
   localparam logic [31:0] ERROR_CONFIG_RANGE = 32'h8;
 
+  // A knot takes four rounds of the tile's II.
+  localparam int KNOT_CYCLES = 4 * rbd_pkg::II;
+
   // load targets
   localparam int TARGET_LINK = 2;
 
@@ -251,6 +254,20 @@ module rbd_grad_tb;
     end
   end
 
+  // ring_out_data is loaded only with a byte to send, so it holds while ring_out_valid is 0
+  logic [7:0] ring_held;
+  int ring_quiet = 0;
+
+  always @(posedge ring_clk) begin
+    if (ring_rst_n !== 1'b1 || scan_en !== 1'b0)
+      ring_quiet = 0;
+    else if (ring_quiet < 4)
+      ring_quiet = ring_quiet + 1;
+    if (outputs_checked && ring_quiet >= 4 && ring_out_valid === 1'b0 && ring_out_data !== ring_held)
+      fail($sformatf("ring_out_data changed from %h to %h without ring_out_valid", ring_held, ring_out_data));
+    ring_held = ring_out_data;
+  end
+
   always @(negedge ring_rst_n) begin
     if (outputs_checked) begin
       #(RING_PERIOD / 10.0);
@@ -302,6 +319,27 @@ module rbd_grad_tb;
     endcase
   end
 
+  // The drain word is loaded only as it is presented, and held until it is taken. The
+  // check pauses for a core reset and its pipeline, and while scan_en is up.
+  logic [127:0] drain_held;
+  logic drain_offered = 1'b0;
+  int drain_quiet = 0;
+
+  always @(posedge core_clk) begin
+    if (core_rst_n !== 1'b1 || scan_en !== 1'b0)
+      drain_quiet = 0;
+    else if (drain_quiet < 8)
+      drain_quiet = drain_quiet + 1;
+    if (outputs_checked && drain_quiet >= 8) begin
+      if (drain_offered && drain_valid !== 1'b1)
+        fail("drain_valid fell before the word was taken");
+      if ((drain_offered || drain_valid === 1'b0) && drain_data !== drain_held)
+        fail($sformatf("drain_data changed from %h to %h without a new word", drain_held, drain_data));
+    end
+    drain_offered = drain_valid === 1'b1 && drain_ready !== 1'b1;
+    drain_held = drain_data;
+  end
+
   task automatic expect_horizon(int index, int first, int count);
     expected_t entry;
     for (int w = 0; w < 16 * count; w++) begin
@@ -312,6 +350,12 @@ module rbd_grad_tb;
     end
     horizon_serial = horizon_serial + 1;
   endtask
+
+  // Drain time of a horizon: its knots at the knot rate with a quarter spare, plus four knots
+  // for the fill, the flush round and the last drain.
+  function automatic int horizon_limit(int knots);
+    return (5 * knots + 16) * KNOT_CYCLES / 4;
+  endfunction
 
   task automatic wait_drained(int limit, string what);
     int waited = 0;
@@ -721,7 +765,7 @@ module rbd_grad_tb;
     write_config(index, count, buffer);
     expect_horizon(index, first, count);
     write_start();
-    wait_drained(1200 * count + 4000, what);
+    wait_drained(horizon_limit(count), what);
     expected_horizons = expected_horizons + 1;
     wait_status(32'hFFFF_FFFF, status_counts(expected_horizons, expected_loads), 6, what);
   endtask
@@ -743,7 +787,7 @@ module rbd_grad_tb;
     knot_first_cycle.delete();
     expect_horizon(index, 0, count);
     write_start();
-    wait_drained(1200 * count + 4000, case_names[index]);
+    wait_drained(horizon_limit(count), case_names[index]);
     expected_horizons = 1;
     wait_status(32'hFFFF_FFFF, status_counts(1, 2), 6, "after the horizon");
   endtask
@@ -878,7 +922,7 @@ module rbd_grad_tb;
     expect_register(REG_K, K_RESET, "after a reset in passing traffic");
     expect_register(REG_ERROR, 32'h0, "after a reset in passing traffic");
 
-    wait_drained(6000, "horizon through ring reset");
+    wait_drained(horizon_limit(2), "horizon through ring reset");
     wait_status(32'hFFFF_FFFF, status_counts(1, 2), 6, "after the horizon");
     expected_horizons = 1;
     expected_loads = 2;
@@ -914,7 +958,7 @@ module rbd_grad_tb;
           write_config(SHORT, 2, 0);
           expect_horizon(SHORT, 0, 2);
           write_start();
-          repeat (random_range(50, 2000)) @(posedge core_clk);
+          repeat (random_range(50, 2 * KNOT_CYCLES)) @(posedge core_clk);
         end
         default: begin
           load_link(SHORT);
@@ -923,7 +967,7 @@ module rbd_grad_tb;
           drain_mode = DRAIN_HOLD;
           expect_horizon(SHORT, 0, 2);
           write_start();
-          repeat (2600) @(posedge core_clk);
+          repeat (11 * KNOT_CYCLES / 4) @(posedge core_clk);
           drain_mode = DRAIN_RANDOM;
           repeat (random_range(1, 40)) @(posedge core_clk);
         end
@@ -1049,7 +1093,7 @@ module rbd_grad_tb;
       ring_write(REG_CONFIG, 32'h1);
       expect_horizon(SHORT, 0, 1);
       write_start();
-      wait_drained(5000, "horizon before ring reset");
+      wait_drained(horizon_limit(1), "horizon before ring reset");
       horizons = horizons + 1;
       repeat (delay) @(posedge ring_clk);
       #1.0;
@@ -1113,18 +1157,18 @@ module rbd_grad_tb;
     drain_mode = DRAIN_HOLD;
     @(posedge core_clk);
     held_words = words_taken;
-    repeat (4000) @(posedge core_clk);
+    repeat (17 * KNOT_CYCLES / 4) @(posedge core_clk);
     if (words_taken != held_words)
       fail("words drained while drain_ready was low");
     drain_mode = DRAIN_RANDOM;
-    wait_drained(12000, "two horizons");
+    wait_drained(horizon_limit(6), "two horizons");
     wait_status(32'hFFFF_FFFF, status_counts(2, 3), 6, "after two horizons");
 
     ring_write(REG_ERROR, ERROR_START_PENDING);
     expect_register(REG_ERROR, 32'h0, "error cleared");
 
     // nothing more comes from the ignored start
-    repeat (3000) @(posedge core_clk);
+    repeat (3 * KNOT_CYCLES) @(posedge core_clk);
     read_status(value);
     if (value !== status_counts(2, 3))
       fail($sformatf("a third horizon ran: STATUS %h", value));
@@ -1210,7 +1254,7 @@ module rbd_grad_tb;
       beat_queue.push_back(held_beats.pop_back());
     send_beats();
     expected_loads = expected_loads + 1;
-    wait_drained(6000, "horizon after the open load");
+    wait_drained(horizon_limit(2), "horizon after the open load");
     expected_horizons = 3;
     wait_status(32'hFFFF_FFFF, STATUS_REJECT | status_counts(3, 7), 6, "after the open load");
   endtask
@@ -1220,7 +1264,7 @@ module rbd_grad_tb;
   task automatic send_beats_checked(string what);
     second_beat_cycle = 0;
     send_beats();
-    wait_drained(6000, what);
+    wait_drained(horizon_limit(2), what);
     if (knot_first_cycle.size() != 2)
       fail($sformatf("%s: %0d knots drained", what, knot_first_cycle.size()));
     else if (second_beat_cycle + 32 < knot_first_cycle[1])
@@ -1339,6 +1383,46 @@ module rbd_grad_tb;
     expect_register(REG_ERROR, 32'h0, "after passing traffic");
   endtask
 
+  // Test mode. With scan_en and test_mode at 1 every clock gate is open, so the idle ring
+  // output register takes the idle input byte at the next ring edge. A short horizon after both resets shows that
+  // the block works again.
+  task automatic test_test_mode();
+    read_case(SHORT);
+    initial_reset();
+    expect_register(REG_ID, ID_VALUE, "before test mode");
+    repeat (4) @(posedge ring_clk);
+    if (ring_out_data !== ID_VALUE[31:24])
+      fail($sformatf("ring_out_data %h after the ID response, expected its last byte %h", ring_out_data, ID_VALUE[31:24]));
+
+    @(posedge ring_clk);
+    #(RING_PERIOD / 4.0);
+    test_mode = 1'b1;
+    repeat (4) @(posedge ring_clk);
+    if (ring_out_data !== ID_VALUE[31:24] || ring_out_valid !== 1'b0)
+      fail($sformatf("test_mode alone: ring output %b %h", ring_out_valid, ring_out_data));
+    // One ring edge only, because from the second one on the node's own state, shifted
+    // along, can open the output gate by its enable.
+    #(RING_PERIOD / 4.0);
+    scan_en = 1'b1;
+    @(posedge ring_clk);
+    #(RING_PERIOD / 4.0);
+    if (ring_out_data !== ring_in_data)
+      fail($sformatf("shift in test mode: ring_out_data %h, not the idle input %h", ring_out_data, ring_in_data));
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    note("test mode shift seen at the ring output");
+
+    // whatever the shift sent on the ring is not a message
+    repeat (2) @(posedge ring_clk);
+    ring_received.delete();
+    #(RING_PERIOD / 4.0);
+
+    initial_reset();
+    load_link(SHORT);
+    load_knots(SHORT, 0, 1, 0);
+    run_horizon(SHORT, 0, 1, 0, "after test mode");
+  endtask
+
   // watchdog and test selection
   bit selected = 1'b0;
 
@@ -1349,11 +1433,29 @@ module rbd_grad_tb;
     finish_run();
   endtask
 
+  // Watchdog. A run gets twice the knots it computes at the knot rate, and a fixed time for
+  // its ring traffic, which the crossing sweeps have most of.
+  function automatic int run_knots(string name);
+    case (name)
+      "workload": return 32;
+      "kcols": return 4;
+      "clip": return 2;
+      "core_reset": return 8;
+      "ring_reset": return 4;
+      "both_resets": return 12;
+      "crossing_resets": return 8;
+      "backpressure": return 16;
+      "load_rules": return 8;
+      default: return 2;
+    endcase
+  endfunction
+
   initial begin
     real limit_ns;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
-    limit_ns = (test_name == "crossing_resets") ? 500_000.0 : 200_000.0;
+    limit_ns = (test_name == "crossing_resets") ? 400_000.0 : 100_000.0;
+    limit_ns = limit_ns + real'(2 * run_knots(test_name) * KNOT_CYCLES) * core_period;
     fork
       begin
         #(limit_ns);
@@ -1361,7 +1463,7 @@ module rbd_grad_tb;
         finish_run();
       end
     join_none
-    if (!(test_name inside {"workload", "kcols", "clip", "core_reset", "ring_reset", "both_resets", "crossing_resets", "backpressure", "load_rules", "registers"})) begin
+    if (!(test_name inside {"workload", "kcols", "clip", "core_reset", "ring_reset", "both_resets", "crossing_resets", "backpressure", "load_rules", "registers", "test_mode"})) begin
       fail({"unknown test ", test_name});
       finish_run();
     end
@@ -1445,6 +1547,14 @@ module rbd_grad_tb;
     wait (selected);
     if (test_name == "registers") begin
       test_registers();
+      end_of_test();
+    end
+  end
+
+  initial begin
+    wait (selected);
+    if (test_name == "test_mode") begin
+      test_test_mode();
       end_of_test();
     end
   end

@@ -3,7 +3,7 @@ module rnea_tile_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int II = 240;
+  localparam int II = rbd_pkg::II;
   localparam int MAX_ROUNDS = 256;
   localparam int MAX_TORQUES = 7 * MAX_ROUNDS;
   localparam logic [1:0] BEAT_START = 2'd1;
@@ -72,6 +72,17 @@ module rnea_tile_tb;
       $display("BENCH FAIL [%s] %0d errors", test_name, errors);
     $finish;
   endtask
+
+  // Watchdog. Each drive of rounds moves the deadline to what that phase needs: its rounds
+  // and stalls, two rounds for the last runs to end, and one more round of slack.
+  longint deadline = II;
+
+  always @(posedge core_clk) begin
+    if (core_cycle > deadline) begin
+      fail($sformatf("watchdog: cycle %0d passed", deadline));
+      finish_run();
+    end
+  end
 
   // vectors
   int rounds;
@@ -177,6 +188,29 @@ module rnea_tile_tb;
     end
   end
 
+  // The torque registers load only with a torque, so they hold while tau_valid is 0. The
+  // check pauses around a reset and while scan_en is up in test mode, since both clock them.
+  logic [22:0] port_held;
+  int quiet_cycles = 0;
+
+  always @(posedge core_clk) begin
+    if (core_rst_n !== 1'b1 || (scan_en & test_mode) !== 1'b0)
+      quiet_cycles = 0;
+    else if (quiet_cycles < 4)
+      quiet_cycles = quiet_cycles + 1;
+    if (outputs_checked && quiet_cycles >= 4 && tau_valid === 1'b0
+        && {tau_slot, tau_sat, tau_joint, tau_data} !== port_held)
+      fail($sformatf("torque registers changed without tau_valid: %h to %h", port_held,
+                     {tau_slot, tau_sat, tau_joint, tau_data}));
+    port_held = {tau_slot, tau_sat, tau_joint, tau_data};
+  end
+
+  function automatic void check_cleared(string what);
+    if ({tau_valid, tau_slot, tau_sat, tau_joint, tau_data} !== '0)
+      fail($sformatf("%s: torque registers %b %h, not their reset value", what, tau_valid,
+                     {tau_slot, tau_sat, tau_joint, tau_data}));
+  endfunction
+
   task automatic clear_monitor();
     seen = 0;
     slot_torques[0] = 0;
@@ -191,6 +225,11 @@ module rnea_tile_tb;
   // the preload follows in P + 1 to P + 10, and CONST beats fill P + c from consts.hex.
   task automatic drive_rounds(int first, int last);
     logic [31:0] job;
+    longint budget = 64;
+    for (int r = first; r < last; r++)
+      budget = budget + longint'(jobs[r][31:16]) + II;
+    deadline = core_cycle + budget + 3 * II;
+
     for (int r = first; r < last; r++) begin
       job = jobs[r];
       repeat (int'(job[31:16])) begin
@@ -241,6 +280,7 @@ module rnea_tile_tb;
     #(drive_delay);
     core_rst_n <= 1'b0;
     repeat (cycles) @(posedge core_clk);
+    check_cleared("in reset");
     #(drive_delay);
     core_rst_n <= 1'b1;
     repeat (16) @(posedge core_clk);
@@ -283,6 +323,7 @@ module rnea_tile_tb;
       if (tau_valid !== 1'b0)
         fail("tau_valid in reset");
     end
+    check_cleared("mid-stream reset");
     #(drive_delay);
     core_rst_n <= 1'b1;
     repeat (16) begin
@@ -300,20 +341,52 @@ module rnea_tile_tb;
     $display("[%s] %0d torques compared after the reset", test_name, seen);
   endtask
 
+  // Test mode. scan_en alone, or test_mode alone, leaves every clock gate to its enable, so
+  // the idle tile holds its last torque. Both together open every gate, and the torque
+  // registers then take the idle tile's result path, which is all zero.
+  task automatic check_held(logic [22:0] held, string what);
+    repeat (4) begin
+      @(posedge core_clk);
+      if (tau_valid !== 1'b0 || {tau_slot, tau_sat, tau_joint, tau_data} !== held)
+        fail($sformatf("%s: torque registers %b %h, held %h", what, tau_valid,
+                       {tau_slot, tau_sat, tau_joint, tau_data}, held));
+    end
+  endtask
+
+  task automatic run_test_mode();
+    logic [22:0] held;
+    run_stream("clip");
+    held = {tau_slot, tau_sat, tau_joint, tau_data};
+    if (tau_data === '0)
+      fail("the last torque is zero, so a shift cannot be seen");
+
+    #(drive_delay);
+    test_mode <= 1'b1;
+    check_held(held, "test_mode alone");
+    #(drive_delay);
+    test_mode <= 1'b0;
+    scan_en <= 1'b1;
+    check_held(held, "scan_en alone");
+
+    #(drive_delay);
+    test_mode <= 1'b1;
+    repeat (3) @(posedge core_clk);
+    check_cleared("shift in test mode");
+    #(drive_delay);
+    scan_en <= 1'b0;
+    test_mode <= 1'b0;
+    $display("[%s] test mode shift seen at the torque port", test_name);
+
+    run_stream("clip");
+  endtask
+
   // watchdog and test selection
   bit selected = 1'b0;
 
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "stream";
-    fork
-      begin
-        #(2_000_000.0);
-        fail("watchdog");
-        finish_run();
-      end
-    join_none
-    if (!(test_name inside {"stream", "clip", "extremes", "reset"})) begin
+    if (!(test_name inside {"stream", "clip", "extremes", "reset", "test_mode"})) begin
       fail({"unknown test ", test_name});
       finish_run();
     end
@@ -333,7 +406,8 @@ module rnea_tile_tb;
     wait (selected);
     if (test_name == "clip") begin
       run_stream("clip");
-      run_stream("unit_clip");
+      if (rbd_pkg::UNITS > 1)
+        run_stream("unit_clip");
       finish_run();
     end
   end
@@ -342,6 +416,14 @@ module rnea_tile_tb;
     wait (selected);
     if (test_name == "reset") begin
       run_reset();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (selected);
+    if (test_name == "test_mode") begin
+      run_test_mode();
       finish_run();
     end
   end
