@@ -34,6 +34,11 @@ if {$routed} {
 }
 read_sdc $views/rnea_tile_views.sdc
 
+# The views carry no OCV derate, since the top derates every cell, the
+# tile's arcs included. Views written under the tile's own derates differed
+# from the extracted tile by 40 to 100 ps (scripts/liberty_check.py).
+unset_timing_derate
+
 set corner [dict get {WC SS TC TT BC FF} $::env(CORNER)]
 write_timing_model -library_name rnea_tile_$corner $views/rnea_tile_$corner.lib
 if {$corner eq "SS"} {
