@@ -175,14 +175,49 @@ from back end 1 on).
      - 0 (360 of 1,798 windows); LVS pass
      - 4,442
 
+   * - rnea_tile back end 3, 3 lanes (`rnea_tile_backend_3.rst`_)
+     - global route and repair
+     - 22.7
+     - 0
+     - n/a
+     - 0
+     - n/a
+     - n/a
+   * - rnea_tile back end 3
+     - final, extracted (flow report)
+     - 12.3
+     - 0
+     - 1.9
+     - 0
+     - 0 router markers
+     - 5,695
+   * - rbd_grad back end 3, 3 lanes (`rbd_grad_backend_3.rst`_)
+     - clock tree and repair
+     - -43.0
+     - n/a
+     - 10.0
+     - n/a
+     - n/a
+     - n/a
+   * - rbd_grad back end 3
+     - global route and repair
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+
 .. _trial_placement.rst: trial_placement.rst
 .. _rnea_tile_backend_1.rst: rnea_tile_backend_1.rst
 .. _rbd_grad_backend_1.rst: rbd_grad_backend_1.rst
 .. _rnea_tile_backend_2.rst: rnea_tile_backend_2.rst
 .. _rbd_grad_backend_2.rst: rbd_grad_backend_2.rst
+.. _rnea_tile_backend_3.rst: rnea_tile_backend_3.rst
+.. _rbd_grad_backend_3.rst: rbd_grad_backend_3.rst
 
 The layout picture of the tile (``rnea_tile_layout.png``) is drawn by ``make
-tile-image`` from the GDS of the tile's last database (back end 2, final);
+tile-image`` from the GDS of the tile's last database (back end 3, eco);
 ``rbd_grad_layout.png`` shows the top's globally routed placement of back
 end 1. ``signoff.csv`` holds the main figures of each level's last whole
 sign-off run, written by ``signoff run --record`` (back end 2 of both

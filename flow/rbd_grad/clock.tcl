@@ -4,9 +4,7 @@
 
 source $::env(FLOW_TOP)/geometry.tcl
 
-# The platform's estimate for clock nets is 51 ohm/um, and the trunk and
-# trees are routed on M5 and above at 19 ohm/um or less.
-set_wire_rc -clock -layer M5
+source $::env(FLOW_TOP)/clock_rc.tcl
 
 # ORFS sources this file inside a procedure, so what the procedures below
 # share lives in the namespace top.
@@ -62,6 +60,94 @@ foreach memory $top::memories {
     $pin disconnect
     lappend top::memory_clock_pins $pin
 }
+
+# clock-gate clones
+# A gate whose registers spread along the spine (the bus stages' 128-bit
+# words) got a tree of five levels behind it, 150 ps later than the compact
+# groups. Such a gate is cloned, one copy for every 50 um of spread, each
+# with the same clock, enable and test enable, and each takes the registers
+# nearest to it.
+proc sink_centre {iterm} {
+    set box [[$iterm getInst] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $top::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $top::dbu}]]
+}
+
+set clones 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match ICG* [$master getName]]} continue
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL"} continue
+    set sinks {}
+    foreach iterm [$gated getITerms] {
+        if {[$iterm isInputSignal]} { lappend sinks [concat [list $iterm] [sink_centre $iterm]] }
+    }
+    if {[llength $sinks] < 16} continue
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set count [expr {min(6, int(ceil(max($span_x, $span_y) / 50.0)))}]
+    if {$count < 2} continue
+
+    # groups by k-means, seeded along the longer side
+    set axis [expr {$span_x >= $span_y ? 1 : 2}]
+    set sorted [lsort -real -index $axis $sinks]
+    set centres {}
+    for {set group 0} {$group < $count} {incr group} {
+        lappend centres [lrange [lindex $sorted [expr {(2 * $group + 1) * [llength $sorted] / (2 * $count)}]] 1 2]
+    }
+    for {set pass 0} {$pass < 10} {incr pass} {
+        set members [lrepeat $count {}]
+        foreach sink $sinks {
+            set best 0
+            set distance inf
+            for {set group 0} {$group < $count} {incr group} {
+                lassign [lindex $centres $group] x y
+                set length [expr {abs([lindex $sink 1] - $x) + abs([lindex $sink 2] - $y)}]
+                if {$length < $distance} {
+                    set distance $length
+                    set best $group
+                }
+            }
+            lset members $best [concat [lindex $members $best] [list $sink]]
+        }
+        for {set group 0} {$group < $count} {incr group} {
+            set list [lindex $members $group]
+            if {![llength $list]} continue
+            set x [expr {[tcl::mathop::+ {*}[lmap sink $list {lindex $sink 1}]] / [llength $list]}]
+            set y [expr {[tcl::mathop::+ {*}[lmap sink $list {lindex $sink 2}]] / [llength $list]}]
+            lset centres $group [list $x $y]
+        }
+    }
+
+    # the original keeps the first group, each clone takes one more
+    for {set group 0} {$group < $count} {incr group} {
+        set list [lindex $members $group]
+        if {![llength $list]} continue
+        lassign [clock_point {*}[lindex $centres $group]] x y
+        if {$group == 0} {
+            set gate $inst
+        } else {
+            set gate [odb::dbInst_create $block $master "[$inst getName]_clone$group"]
+            foreach pin {CLK ENA SE} {
+                set net [[$inst findITerm $pin] getNet]
+                if {$net ne "NULL"} { [$gate findITerm $pin] connect $net }
+            }
+            set net [odb::dbNet_create $block "[$gated getName]_clone$group"]
+            $net setSigType CLOCK
+            [$gate findITerm GCLK] connect $net
+            foreach sink $list {
+                [lindex $sink 0] disconnect
+                [lindex $sink 0] connect $net
+            }
+            incr clones
+        }
+        $gate setLocation [expr {round($x * $top::dbu)}] [expr {round($y * $top::dbu)}]
+        $gate setPlacementStatus PLACED
+    }
+}
+utl::info FLW 968 "clock: $clones clock-gate clones"
 
 # the other sinks, before the trunk takes the port's net
 set tile_pins {}

@@ -50,7 +50,7 @@ foreach pin $top::memory_clock_pins {
 
 set ::clock_tree_built 1
 source $::env(TOP_FLOW_SDC)
-set_wire_rc -clock -layer M5
+source $::env(FLOW_TOP)/clock_rc.tcl
 estimate_parasitics -placement
 
 # Local trees against the tiles
@@ -58,8 +58,8 @@ estimate_parasitics -placement
 # taps against the tiles, whose flops hang a whole tile tree below their
 # clock pins. First each gated branch is delayed to the latest register of
 # its tap, then each tap is delayed so that its registers centre on the
-# tiles' flops, from the tile's own clock arrival (TILE_CLOCK). A tap later
-# than the tiles delays the tiles' pins of every column instead.
+# tiles' flops, from the tile's own clock arrival (TILE_CLOCK). A tap far
+# later than the tiles delays the tiles' pins of every column instead.
 source $::env(FLOW_COMMON)/clock_balance.tcl
 set stream [open $::env(TILE_CLOCK)]
 if {![regexp {min ([-0-9.]+) mean ([-0-9.]+) max ([-0-9.]+)} [read $stream] -> tile_min tile_mean tile_max]} {
@@ -106,6 +106,42 @@ dict for {gate arrivals} [clock_branches core_clk {ICG*}] {
 estimate_parasitics -placement
 utl::info FLW 963 [format "clock: %d delay cells of %.1f ps ahead of clock gates" $inserted $step]
 
+# leaf nets within each tap
+# Registers that no gate clocks, and the gates' own deep subtrees, still
+# leave a tap spread over 130 ps. Each leaf buffer whose registers are early
+# gets a chain ahead of it, rounded to the nearest cell, so that every leaf
+# of a tap ends near its latest register.
+set leaves [dict create]
+foreach pin [all_registers -clock core_clk -clock_pins -edge_triggered] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival]} continue
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} continue
+    set cell [get_cells -of_objects $driver]
+    if {![regexp {^(BUF|ICG)} [get_property $cell ref_name]]} continue
+    dict lappend leaves [get_full_name $cell] $arrival
+}
+set latest_of [dict create]
+dict for {tap spread} [tap_spreads] {
+    dict set latest_of $tap [lindex $spread 2]
+}
+set leaf_cells 0
+dict for {leaf arrivals} $leaves {
+    if {[string match clock_tap* $leaf]} continue
+    set cell [get_cells $leaf]
+    set master [get_property $cell ref_name]
+    set input [expr {[string match ICG* $master] ? [get_pins $leaf/CLK] : [get_pins $leaf/A]}]
+    set tap [clock_branch_of $input {clock_tap*}]
+    if {$tap eq ""} continue
+    set gap [expr {[dict get $latest_of [get_full_name $tap]] - [lindex [clock_spread $arrivals] 2]}]
+    set count [expr {min(round($gap / $step), 8)}]
+    if {$count > 0} {
+        incr leaf_cells [clock_delay_chain [list $input] $count $delay_cell]
+    }
+}
+estimate_parasitics -placement
+utl::info FLW 966 "clock: $leaf_cells delay cells ahead of [dict size $leaves] leaf drivers"
+
 # taps and tiles, in two passes, since a chain's cells load each other
 for {set pass 0} {$pass < 2} {incr pass} {
     lassign [tile_window $tile_min $tile_max] earliest latest
@@ -116,7 +152,9 @@ for {set pass 0} {$pass < 2} {incr pass} {
         lassign $spread first mean last
         set late [expr {max($late, ($first + $last) / 2 - $centre)}]
     }
-    if {$late > $step} {
+    # Only a tap far behind the tiles delays them, since that adds to the
+    # insertion of every tile flop.
+    if {$late > 60} {
         for {set column 0} {$column < 4} {incr column} {
             set pins [list [get_pins u_tile$column/core_clk] [get_pins u_tile[expr {$column + 4}]/core_clk]]
             clock_delay_chain $pins 1 BUFx12f_ASAP7_75t_L

@@ -39,8 +39,8 @@ TOP_GLOBAL_PLACE_INPUTS := $(TOP_BUILD)/pdn.stamp flow/common/global_connect.tcl
 TOP_PLACE_INPUTS := $(TOP_BUILD)/global_place.stamp flow/rbd_grad/resize_pre.tcl flow/rbd_grad/resize_post.tcl \
   flow/rbd_grad/place_report.tcl flow/common/reports.tcl
 TOP_CTS_INPUTS := $(TOP_BUILD)/place.stamp flow/rbd_grad/clock.tcl flow/rbd_grad/post_clock.tcl \
-  flow/common/clock_balance.tcl $(TILE_CLOCK)
-TOP_GRT_INPUTS := $(TOP_BUILD)/cts.stamp flow/rbd_grad/route_setup.tcl
+  flow/common/clock_balance.tcl flow/rbd_grad/clock_rc.tcl $(TILE_CLOCK)
+TOP_GRT_INPUTS := $(TOP_BUILD)/cts.stamp flow/rbd_grad/route_setup.tcl flow/rbd_grad/clock_rc.tcl
 TOP_ROUTE_INPUTS := $(TOP_BUILD)/grt.stamp flow/rbd_grad/detail_route_setup.tcl
 TOP_FINAL_INPUTS := $(TOP_BUILD)/route.stamp $(TILE_GDS) flow/rbd_grad/final_report.tcl
 

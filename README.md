@@ -8,68 +8,56 @@ dynamics. Eight hardened RNEA tiles (`rnea_tile`) run in lockstep, fed by top
 logic and five SRAMs in a spine between them (`rbd_grad`). The block is built
 on ASAP7 for 1.0667 GHz (937.5 ps).
 
-![rbd_grad placement](runs/rbd_grad_layout.png)
+![rnea_tile, routed at 3 lanes](runs/rnea_tile_layout.png)
+
+The picture is the routed 3-lane tile (`runs/rnea_tile_backend_3.rst`). The
+top's picture in `runs/rbd_grad_layout.png` is of the previous, 6-lane build.
 
 ## Status
 
-**Not signed off.** Both levels are routed to GDS and have had a whole
-sign-off run, and neither gives `SIGNOFF PASS`. The RTL is frozen (see the
-specification, RTL freeze). Figures below come from the runs recorded in
-`runs/` (`rnea_tile_backend_2.rst`, `rbd_grad_backend_2.rst`), made from
-commit `cb72e57` with the tile's final database (`TILE_LAST=final`).
+**Not signed off.** The tile was re-sized from 6 to 3 lanes, because the
+sizing rule takes the lane count nearest the planned cell count (39,514
+cells at 3 lanes, 53,324 at 6) and the corrected goals accept 1,920 cycles a
+knot at 3 lanes. The RTL freeze was declared again with the new outlines
+(see the specification, RTL freeze). Figures below come from commit
+`1387827` and the runs recorded in `runs/rnea_tile_backend_3.rst` and
+`runs/rbd_grad_backend_3.rst`.
 
-- `rnea_tile`: routed with no router marker, GDS written. The whole sign-off
-  passes 23 checks, DRC, LVS and IR drop among them, and fails three: setup
-  -15.5 ps at SS on 4 endpoints (`slack`), clock slew 62.7 ps at TT against
-  60 ps on 5 flops (`clocks`), and signal slew over 320 ps on 102 to 134 pins
-  of the force file (`electrical`). The last repair on the routed tile closed
-  setup in its repair step, but its router re-routed the whole tile and was
-  stopped, so that repair is not in this layout.
-- `rbd_grad`: routed with no router marker on early tile views, GDS written
-  with the routed tile merged. Its whole sign-off run (on the tile's final layout) passes LVS,
-  routing, electrical limits, power, the benches, coverage and mutants, and
-  fails clocks (port skew 145 ps, clock slew 166 ps), IR drop (VSS 2.57%
-  against 2.5%), gatesim (a tile assertion fires in cycle 0 on the top's
-  synthesized netlist), equiv (the tiles' scan inputs, which the flow
-  rewires), rtl (the check could not read the top's RTL), crossings (one
-  stale entry of the configuration, since removed) and macros (the top was built on early
-  tile views); slack (setup -30.4 ps at SS, shift hold -455.8 ps on
-  scan_en) and levels are open in `signoff/pending`.
-- The own checks: the accumulate loop closes in all 48 lanes in flat timing across
-  both levels (+283.9 ps setup at SS, +10.1 ps hold at FF), but the flat
-  design misses setup by 30.5 ps at SS; clock insertion reaches 702.5 ps at
-  SS at a spine register (limit 595) and the block's skew is 281.7 ps (limit
-  100), while each tile's is 36.2 ps; the scan shift simulation passes
-  through all 2 chains of the tile and all 19 of the top; SLVT shares
-  (0.6%, 10.6%), the channels (11.66 um) and the tile's utilization at
-  freeze (58.0%) pass.
-- `signoff/pending` lists every miss with its figure and cause.
-
-The tile is larger than the plan's estimate: 53,324 cells at 6 lanes (39,510
-at 3 lanes), so the tile is 143 x 90 um and the die 616 x 289 um rather than
-460 x 240 um. We keep 6 lanes because 3 would miss the knot interval
-(`runs/rnea_tile_lanes.rst`).
+- `rnea_tile` (3 lanes): routed to GDS with no router marker (2 h 28 min on
+  8 threads). The flow's timing of the routed tile from extracted parasitics
+  meets setup by 12.3 ps at SS and hold by 1.9 ps at FF, so the last repair
+  had nothing to do. Chains stitched by clock group took 153 hold buffers at
+  the tree instead of 4,460. Its whole sign-off run had not finished at this
+  landing; bench, coverage and equivalence pass, and the mutant check fails
+  (25 of 30 caught against 26).
+- `rbd_grad`: synthesized, placed and through its new clock tree and global
+  route (no overflow) on early tile views; detailed routing was in progress
+  at this landing, so the top has no GDS and no sign-off run at 3 lanes.
+  The tree stage's estimate gives a clock insertion of 583.5 ps (limit 595)
+  and a spread of 101 ps across the block (limit 100) at SS, against 702.5
+  and 281.7 ps extracted in the 6-lane build.
+- The own checks (clock tree, flat timing of the 24 lanes, Vt share, scan
+  shift, channels) have not been run at 3 lanes.
+- `signoff/pending` lists every open item with its figure and cause.
 
 ## Targets and results
 
 | target | specification | measured | from |
 |---|---|---|---|
-| knot interval | at most 960 cycles | 960 | top bench `workload` |
-| 32-knot horizon | at most 31,680 cycles | 31,041 | top bench `workload` |
-| results | bit-exact to the model | all 10 top and 4 tile runs pass on RTL; the tile's netlists pass, the top's synthesized netlist fails (an RTL assertion of the tile at cycle 0) | signoff `bench`, `gatesim` |
-| recursion bound | at most 7 cycles | 6 or 7 on all 30 marked loads | RTL assertion, schedule report |
-| setup at SS, 5% OCV, 28 ps | slack at least 0 | tile -15.5 ps; top -30.4 ps (25 endpoints) | signoff `slack` |
-| hold at SS and FF | slack at least 0 | tile +1.9 ps; top +2.2 ps in func, -455.8 ps in shift (scan_en) | signoff `slack` |
-| accumulate loop, 48 lanes | closed in one cycle | tile alone, 6 lanes: +283.9 ps setup (SS), +10.1 ps hold (FF); all 48 lanes flat across both levels: +283.9 ps setup (SS), +10.1 ps hold (FF); the whole design flat: -30.5 ps setup at SS | `make checks` flat timing |
-| clock insertion | at most 595 ps | tile alone 288.5 ps (SS); block, flat: 702.5 ps at SS at a spine register (557.5 at TT, 477.0 at FF); tile flops 564.5 to 637.6 ps at SS | `make checks` clock tree |
-| clock skew in a tile | at most 80 ps | 36.2 ps (SS), 31.6 ps (FF) | `make checks` clock tree |
-| clock skew, block | at most 100 ps | 281.7 ps at SS, 195.9 ps at FF | `make checks` clock tree |
-| tile utilization at RTL freeze | 58% | 58.0% of the core by synthesized cells; 68.6% placed after scan, tree and repair | `scripts/channels.py`, signoff `placement` |
-| channels between tiles | at most 12 um | 11.66 um | `scripts/channels.py` |
-| SLVT share | at most 35% a level | tile 0.6%, top 10.6% | `scripts/vt_share.py` |
-| static IR drop | 2.5% top, 0.5% tile | tile 0.43%; top VSS 2.57%, VDD within 2.5% | signoff `ir` |
-| DRC, LVS | clean | tile both pass; top both pass (DRC on 360 of 1,798 windows; the memories are black boxes) | signoff `drc`, `lvs` |
-| cells | tile 52,000, top 30,000 planned | tile 53,324, top 23,168 (synthesis) | signoff `size` |
+| knot interval | at most 1,920 cycles (3 lanes) | 1,920 | top bench `workload` |
+| 32-knot horizon | at most 63,360 cycles | 61,758 | top bench `workload` |
+| results | bit-exact to the model | all 11 top and 5 tile runs pass on RTL | signoff `bench` |
+| recursion bound | at most 7 cycles | 6 on 29 marked loads, 7 on one | RTL assertion, schedule report |
+| setup at SS, 5% OCV, 28 ps | slack at least 0 | tile +12.3 ps (flow, extracted); top not routed yet | `runs/` records |
+| hold at SS and FF | slack at least 0 | tile +1.9 ps at FF (flow, extracted) | `runs/` records |
+| clock insertion | at most 595 ps | top tree-stage estimate 583.5 ps | `runs/rbd_grad_backend_3.rst` |
+| clock skew, block | at most 100 ps | tree-stage estimate 101 ps | `runs/rbd_grad_backend_3.rst` |
+| tile utilization at RTL freeze | 58% | 57.9% of the core by synthesized cells; 65% after route | flow floorplan report |
+| channels between tiles | at most 12 um | 11.664 um | `flow/rbd_grad/geometry.tcl` |
+| coverage | tile and top bars | tile 99.02% lines, 97.53% branches; top 99.74%, 98.74% | signoff `coverage` |
+| mutants | at least 26 of 30 | tile 25 (fails), top 28 | signoff `mutants` |
+| SLVT share | at most 35% a level | tile 1.1% (flow report) | final report |
+| DRC, LVS, IR drop, power | clean, 2.5% top, 0.5% tile | not yet run at 3 lanes | signoff |
 
 ## Layout of the repository
 
@@ -103,12 +91,12 @@ checks, and `signoff run --early` at both levels.
 `make help` lists the flow targets. `make signoff` rebuilds every level from
 a clean checkout to GDS, the last repairs included, and runs the whole
 sign-off and then `make -k checks` (clock tree, flat timing, SLVT share,
-channels and utilization, scan shift). The tile's last repair does not
-finish yet (its router re-routes the whole tile), so the runs above were made
-with `TILE_LAST=final`, which gives the views, the top and sign-off the
-tile's final database instead. A whole run takes about 2.5 hours for the
-tile and 2 hours for the top on 8 and 6 threads, most of it in detailed
-routing. `make -k checks TILE_LAST=final TOP_LAST=final` runs the own checks
+channels and utilization, scan shift). The tile's last repair exits at once
+when the routed tile meets timing, as the 3-lane tile did; when it has work,
+its router has re-routed the whole tile (a fault not yet found), and
+`TILE_LAST=final` then gives the views, the top and sign-off the tile's
+final database instead. The tile takes about 3 hours to its views on 8
+threads, most of it in detailed routing. `make -k checks TILE_LAST=final TOP_LAST=final` runs the own checks
 on those databases, and `make handoff TILE_LAST=final TOP_LAST=final`
 collects the hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC and
 timing reports) in `build/handoff/`.
