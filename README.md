@@ -19,8 +19,8 @@ top's picture in `runs/rbd_grad_layout.png` is of the previous, 6-lane build.
 sizing rule takes the lane count nearest the planned cell count (39,514
 cells at 3 lanes, 53,324 at 6) and the corrected goals accept 1,920 cycles a
 knot at 3 lanes. The RTL freeze was declared again with the new outlines
-(see the specification, RTL freeze). Figures below come from commit
-`1387827` and the runs recorded in `runs/rnea_tile_backend_3.rst` and
+(see the specification, RTL freeze). The tile below was built from commit
+`dd35b2d` and the top's tree stage from `88adfac`, as recorded in `runs/rnea_tile_backend_3.rst` and
 `runs/rbd_grad_backend_3.rst`.
 
 - `rnea_tile` (3 lanes): routed to GDS with no router marker (2 h 28 min on
