@@ -28,8 +28,10 @@ knot at 3 lanes. The RTL freeze was declared again with the new outlines
   meets setup by 12.3 ps at SS and hold by 1.9 ps at FF, so the last repair
   had nothing to do. Chains stitched by clock group took 153 hold buffers at
   the tree instead of 4,460. Its whole sign-off run had not finished at this
-  landing; bench, coverage and equivalence pass, and the mutant check fails
-  (25 of 30 caught against 26).
+  landing: slack, bench, coverage, equivalence, crossings and ten more
+  checks had passed, LVS failed (9 M2 wires of the database missing from
+  the GDS, cause not found), and the mutant check fails (25 of 30 caught
+  against 26).
 - `rbd_grad`: synthesized, placed and through its new clock tree and global
   route (no overflow) on early tile views; detailed routing was in progress
   at this landing, so the top has no GDS and no sign-off run at 3 lanes.
