@@ -59,6 +59,8 @@ module differencer
   // second stage: scaled entries
   logic [1:0][3:0][125:0] word;
   logic [1:0][3:0]    flag;
+  logic [3:0]         done_flags;
+  logic [3:0][125:0]  sequence_words;
   logic signed [29:0] scaled [4];
   logic [17:0]        entry [4];
   logic [3:0]         clipped;
@@ -233,11 +235,16 @@ module differencer
     end
   end
 
+  // One index at a time: Icarus takes no two variable indices into a
+  // packed array.
+  assign done_flags = flag[done_slot];
+  assign sequence_words = word[sequence_slot];
+
   always_comb begin
     merged_flags = (slot_round[done_slot] == 2'd0) ? 15'd0 : knot_flags;
     for (int m = 0; m < 4; m++) begin
       if (4 * slot_round[done_slot] + m < 15) begin
-        merged_flags[4*slot_round[done_slot] + m] = merged_flags[4*slot_round[done_slot] + m] | flag[done_slot][m];
+        merged_flags[4*slot_round[done_slot] + m] = merged_flags[4*slot_round[done_slot] + m] | done_flags[m];
       end
     end
   end
@@ -261,7 +268,7 @@ module differencer
   assign write_valid = sequence_active;
   assign write_memory = sequence_knot[4];
   assign write_address = {sequence_knot[3:0], sequence_round, sequence_step};
-  assign write_data = ((sequence_round == 2'd3) & (sequence_step == 2'd3)) ? {113'd0, knot_flags} : {2'd0, word[sequence_slot][sequence_step]};
+  assign write_data = ((sequence_round == 2'd3) & (sequence_step == 2'd3)) ? {113'd0, knot_flags} : {2'd0, sequence_words[sequence_step]};
 
   assign knot_written = sequence_active & (sequence_round == 2'd3) & (sequence_step == 2'd3);
   assign written_location = sequence_knot;

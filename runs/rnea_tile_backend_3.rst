@@ -30,7 +30,11 @@ in a chain share a clock gate (``scan_order_by_clock`` in
    [INFO FLW-0937] scan: 113 clock groups in 2 chains of 2911, 2957 flops
 
 The tree stage then inserted 153 hold buffers in place of 4,460, and the
-tile ended at 65% of its core instead of 68.6%.
+tile ended at 65% of its core instead of 68.6%. This build broke the chains
+at the group edge nearest an even split, so they differ by 46 flops, which
+the floorplan check's limit of one flop fails (CI). The committed flow now
+splits them evenly (2,934 and 2,934 on this placement); the next build of
+the tile takes that change from global placement on.
 
 Timing margin. Repair kept 30 ps of setup after the tree and at global route
 (+22.7 ps left at global route), because back end 2 lost 20 ps from global

@@ -109,8 +109,8 @@ proc scan_order {flops chains {strip 8.0}} {
 # neighbours' clocks turns into a hold repair. Flops are first grouped by
 # the net on their clock pin (a clock gate's output, or the root clock), the
 # groups are visited in snake order of their centres, and each group is
-# walked in the same snake order. Chains break at the group edge nearest
-# an even split, or mid-group if that edge is far off.
+# walked in the same snake order. Chains are split evenly, so at most one
+# link per chain joins two groups in mid-group.
 proc scan_snake_key {x y west width count} {
     set index [expr {min($count - 1, max(0, int(($x - $west) / $width)))}]
     set along [expr {$index % 2 ? $y : -$y}]
@@ -148,10 +148,8 @@ proc scan_order_by_clock {flops chains {strip 8.0}} {
     set visits [lsort -integer -index 0 [lsort -real -index 1 $visits]]
 
     set ordered {}
-    set edges {}
     foreach visit $visits {
         lappend ordered {*}[lindex $visit 2]
-        lappend edges [llength $ordered]
     }
 
     set total [llength $ordered]
@@ -159,14 +157,7 @@ proc scan_order_by_clock {flops chains {strip 8.0}} {
     set first 0
     for {set chain 1} {$chain <= $chains} {incr chain} {
         set target [expr {$chain * $total / $chains}]
-        set last $total
-        if {$chain < $chains} {
-            set last [lindex $edges 0]
-            foreach edge $edges {
-                if {abs($edge - $target) < abs($last - $target)} { set last $edge }
-            }
-            if {abs($last - $target) > $total / (4 * $chains)} { set last $target }
-        }
+        set last [expr {$chain < $chains ? $target : $total}]
         lappend result [lrange $ordered $first [expr {$last - 1}]]
         set first $last
     }
