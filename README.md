@@ -27,11 +27,16 @@ knot at 3 lanes. The RTL freeze was declared again with the new outlines
   8 threads). The flow's timing of the routed tile from extracted parasitics
   meets setup by 12.3 ps at SS and hold by 1.9 ps at FF, so the last repair
   had nothing to do. Chains stitched by clock group took 153 hold buffers at
-  the tree instead of 4,460. Its whole sign-off run had not finished at this
-  landing: slack, bench, coverage, equivalence, crossings and ten more
-  checks had passed, LVS failed (9 M2 wires of the database missing from
-  the GDS, cause not found), and the mutant check fails (25 of 30 caught
-  against 26).
+  the tree instead of 4,460. Its whole sign-off run (`TILE_LAST=eco`) fails.
+  Slack (+12.3 ps SS, +1.9 ps FF) and clocks (clock slew now within 60 ps)
+  pass but for the stale pending rows of the 6-lane tile, since removed;
+  bench, coverage, equivalence, crossings, IR and 11 more pass; it fails
+  mutants (25 of 30 against 26), gatesim (the bench's test_mode run expects
+  scan_en alone to hold the outputs, which the scan netlist does not),
+  DRC and routing (corner-to-corner spacing on M2 to M4, cause not found),
+  LVS (9 M2 wires missing from the GDS), electrical (5 pins over 320 ps of
+  slew, worst 353.9 ps) and record (the recorded figures are the 6-lane
+  tile's).
 - `rbd_grad`: synthesized, placed and through its new clock tree and global
   route (no overflow) on early tile views; detailed routing was in progress
   at this landing, so the top has no GDS and no sign-off run at 3 lanes.
