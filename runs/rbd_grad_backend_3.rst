@@ -4,9 +4,10 @@ rbd_grad, third back end: new clock structure on the 3-lane tile
 The top was synthesized at the committed RTL (tile chains wired to ports 0
 to 15, packed register banks, Jacobian write stage) and placed on early tile
 views of the tile's clock-tree database, with the tile's clock arrival from
-its globally routed database (``TILE_CLOCK``), 6 threads. The die is
-537.84 x 264.60 um with 11.664 um channels. At the time of this record the
-top is in detailed routing; no GDS and no sign-off run of it exist yet.
+its globally routed database (``TILE_CLOCK``), 6 threads, from commit
+``88adfac``. The die is 537.84 x 264.60 um with 11.664 um channels. The
+routed top and its GDS with the routed tile merged exist; its sign-off is
+in ``Route and final`` below.
 
 Clock structure
 ---------------
@@ -60,8 +61,68 @@ stage                      figure
 placement, ideal clocks    setup +49.8 ps
 tree and repair            setup -43.0 ps (clock-gate test enables), hold +10.0 ps
 global route               0 overflow, 6.05% of resources, 402 hold buffers
-detailed route             in progress (841 markers after the first pass)
+detailed route             0 markers, 2 h 01 min
+final, extracted           setup +19.8 ps SS, hold +1.4 ps FF (func); shift hold -252.0 ps
 =========================  ===================
 
-Open: the routed top, its final database with the routed tile's GDS, the
-last repair on the tile's routed views, and the whole sign-off.
+Route and final
+---------------
+
+The final stage ran after a later commit had changed the differencer's
+text (``f1771f5``, one packed index at a time for Icarus), so make was
+told to keep the routed database (``-o build/rbd_grad/route.odb``) and the
+top's synthesis stamp was then removed, so that the next build starts from
+synthesis. The layout is the RTL of ``88adfac``.
+
+Clock arrival at the tile pins, extracted, SS (latest corner)::
+
+   u_tile0/core_clk arrival 316.8 ps    u_tile4/core_clk arrival 324.6 ps
+   u_tile3/core_clk arrival 298.6 ps    u_tile7/core_clk arrival 298.9 ps
+
+The trunk and H-tree reach the tiles at 299 to 329 ps, where the tree-stage
+estimate gave 333 ps: the wire estimate at the trunk's real layers and width
+now matches extraction within about 20 ps (120 ps in back end 2). A spine
+register behind the CORDIC's last stage gate is clocked at 547.8 ps.
+
+Shift hold misses by 252 ps at SS from scan_en to the Jacobian memory's
+write-stage flops. The shift constraints give scan_en an early budget of 0
+from the ring clock's mean arrival as well as from the core clock's, and
+the ring clock's registers are clocked about 250 ps before the core
+registers, so the ring-based budget meets the core flops' SE pins 250 ps
+early. The budget from each clock belongs to its own domain's registers
+only; that constraint change is the next step, and was not made here.
+
+``runs/rbd_grad_layout.png`` is the routed top with the tiles merged,
+drawn by ``flow/rnea_tile/image.py`` from ``build/rbd_grad/final.gds``.
+
+Sign-off of the routed top
+--------------------------
+
+``signoff run signoff/rbd_grad.toml -D stage=final --only clocks,slack,ir,
+electrical,macros,equiv,rtl,gatesim,placement``, on the routed tile's views
+(12 minutes)::
+
+   SIGNOFF FAIL rbd_grad (not signed off): 2 passed; failed: equiv, rtl,
+   macros, ir; open: gatesim, slack, clocks
+
+equiv, rtl, macros and ir failed only on pending rows of the 6-lane top that
+nothing fails under any more; their own items pass. The rows were removed.
+
+==========  ==============================================================
+check       figure
+==========  ==============================================================
+equiv       pass (the tiles' chains in the RTL)
+rtl         pass (the packed register banks)
+macros      pass (the tile's LEF is the routed tile's)
+ir          VDD 1.73%, VSS 2.11% at u_link_mem (limit 2.5%)
+electrical  pass
+slack       setup +20.3 ps at SS; hold -8.9 ps at SS in func (35 endpoints,
+            tile tau_data into the torque stages), -245.3 ps in shift
+clocks      port skew 59.1 ps at SS against 46.9 (2 of 285 registers),
+            clock slew 67.2 ps at TT (4 pins); TT and FF port skew pass
+gatesim     21 of 22 items pass; the test_mode run fails on the netlist
+==========  ==============================================================
+
+Not run: DRC, LVS, routing, benches, coverage, mutants, power and the
+remaining checks of a whole run, the top's last repair (``make top-eco``)
+and the own checks.

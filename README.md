@@ -8,10 +8,10 @@ dynamics. Eight hardened RNEA tiles (`rnea_tile`) run in lockstep, fed by top
 logic and five SRAMs in a spine between them (`rbd_grad`). The block is built
 on ASAP7 for 1.0667 GHz (937.5 ps).
 
-![rnea_tile, routed at 3 lanes](runs/rnea_tile_layout.png)
+![rbd_grad, routed with the tiles merged](runs/rbd_grad_layout.png)
 
-The picture is the routed 3-lane tile (`runs/rnea_tile_backend_3.rst`). The
-top's picture in `runs/rbd_grad_layout.png` is of the previous, 6-lane build.
+The picture is the routed 3-lane top with the routed tiles merged
+(`runs/rbd_grad_backend_3.rst`); `runs/rnea_tile_layout.png` shows the tile.
 
 ## Status
 
@@ -20,7 +20,7 @@ sizing rule takes the lane count nearest the planned cell count (39,514
 cells at 3 lanes, 53,324 at 6) and the corrected goals accept 1,920 cycles a
 knot at 3 lanes. The RTL freeze was declared again with the new outlines
 (see the specification, RTL freeze). The tile below was built from commit
-`dd35b2d` and the top's tree stage from `88adfac`, as recorded in `runs/rnea_tile_backend_3.rst` and
+`dd35b2d` and the top from `88adfac`, as recorded in `runs/rnea_tile_backend_3.rst` and
 `runs/rbd_grad_backend_3.rst`.
 
 - `rnea_tile` (3 lanes): routed to GDS with no router marker (2 h 28 min on
@@ -37,12 +37,20 @@ knot at 3 lanes. The RTL freeze was declared again with the new outlines
   LVS (9 M2 wires missing from the GDS), electrical (5 pins over 320 ps of
   slew, worst 353.9 ps) and record (the recorded figures are the 6-lane
   tile's).
-- `rbd_grad`: synthesized, placed and through its new clock tree and global
-  route (no overflow) on early tile views; detailed routing was in progress
-  at this landing, so the top has no GDS and no sign-off run at 3 lanes.
-  The tree stage's estimate gives a clock insertion of 583.5 ps (limit 595)
-  and a spread of 101 ps across the block (limit 100) at SS, against 702.5
-  and 281.7 ps extracted in the 6-lane build.
+- `rbd_grad`: routed with no router marker on early tile views (the
+  tile's clock-tree database) and merged with the routed tile into GDS. A
+  sign-off run of the checks that its fixes aim at (`--only clocks, slack,
+  ir, electrical, macros, equiv, rtl, gatesim, placement`, tile's routed
+  views) passes equiv, rtl, macros, IR (VDD 1.73%, VSS 2.11% against
+  2.5%), electrical and placement. Setup meets by 20.3 ps at SS. It fails
+  hold in func by 8.9 ps (tile outputs into the torque stages; the top's
+  last repair on the routed tile's views has not run), hold in shift by
+  245 ps (scan_en's budget from the ring clock, see the run record), port
+  skew at SS (59.1 ps against 46.9 at 2 registers), clock slew at TT (67.2
+  ps at 4 pins) and the new test_mode run in gatesim. The tile pins are
+  clocked at 299 to 329 ps and the port registers at a mean of 503 ps at
+  SS, against tile flops at 564 to 638 ps in the 6-lane build. DRC, LVS,
+  benches, power and the rest of the top's sign-off were not run.
 - The own checks (clock tree, flat timing of the 24 lanes, Vt share, scan
   shift, channels) have not been run at 3 lanes.
 - `signoff/pending` lists every open item with its figure and cause.
@@ -55,16 +63,19 @@ knot at 3 lanes. The RTL freeze was declared again with the new outlines
 | 32-knot horizon | at most 63,360 cycles | 61,758 | top bench `workload` |
 | results | bit-exact to the model | all 11 top and 5 tile runs pass on RTL | signoff `bench` |
 | recursion bound | at most 7 cycles | 6 on 29 marked loads, 7 on one | RTL assertion, schedule report |
-| setup at SS, 5% OCV, 28 ps | slack at least 0 | tile +12.3 ps (flow, extracted); top not routed yet | `runs/` records |
-| hold at SS and FF | slack at least 0 | tile +1.9 ps at FF (flow, extracted) | `runs/` records |
-| clock insertion | at most 595 ps | top tree-stage estimate 583.5 ps | `runs/rbd_grad_backend_3.rst` |
-| clock skew, block | at most 100 ps | tree-stage estimate 101 ps | `runs/rbd_grad_backend_3.rst` |
+| setup at SS, 5% OCV, 28 ps | slack at least 0 | tile +12.3 ps; top +20.3 ps | signoff `slack` |
+| hold at SS and FF | slack at least 0 | tile +1.9 ps at FF; top -8.9 ps in func, -245 ps in shift | signoff `slack` |
+| port skew | at most 46.9 ps | tile passes; top 59.1 ps at SS (2 registers) | signoff `clocks` |
+| clock slew | at most 60 ps at TT | tile passes; top 67.2 ps (4 pins) | signoff `clocks` |
+| clock insertion | at most 595 ps | top tree-stage estimate 583.5 ps; extracted tile pins 299 to 329 ps, own check not run | `runs/rbd_grad_backend_3.rst` |
+| clock skew, block | at most 100 ps | tree-stage estimate 101 ps; own check not run | `runs/rbd_grad_backend_3.rst` |
 | tile utilization at RTL freeze | 58% | 57.9% of the core by synthesized cells; 65% after route | flow floorplan report |
 | channels between tiles | at most 12 um | 11.664 um | `flow/rbd_grad/geometry.tcl` |
 | coverage | tile and top bars | tile 99.02% lines, 97.53% branches; top 99.74%, 98.74% | signoff `coverage` |
 | mutants | at least 26 of 30 | tile 25 (fails), top 28 | signoff `mutants` |
 | SLVT share | at most 35% a level | tile 1.1% (flow report) | final report |
-| DRC, LVS, IR drop, power | clean, 2.5% top, 0.5% tile | not yet run at 3 lanes | signoff |
+| IR drop | 2.5% top, 0.5% tile | top VDD 1.73%, VSS 2.11%; tile passes | signoff `ir` |
+| DRC, LVS | clean | tile fails both (corner spacing, 9 M2 wires); top not run | signoff `drc`, `lvs` |
 
 ## Layout of the repository
 
