@@ -57,7 +57,7 @@ TILE_CTS_INPUTS := $(TILE_BUILD)/place.stamp flow/rnea_tile/clock.tcl flow/rnea_
 TILE_GRT_INPUTS := $(TILE_BUILD)/cts.stamp flow/rnea_tile/route_setup.tcl
 TILE_ROUTE_INPUTS := $(TILE_BUILD)/grt.stamp
 TILE_FINAL_INPUTS := $(TILE_BUILD)/route.stamp flow/rnea_tile/final_report.tcl
-TILE_ECO_INPUTS := $(TILE_BUILD)/final.stamp flow/common/eco.tcl
+TILE_ECO_INPUTS := $(TILE_BUILD)/final.stamp flow/common/eco.tcl flow/common/extract.tcl
 # The database that the views, the picture, the top and sign-off take:
 # eco, or final to leave the last repair out.
 TILE_LAST ?= eco
@@ -163,8 +163,11 @@ $(TILE_BUILD)/final.odb: $(TILE_BUILD)/final.stamp $(TILE_BUILD)/route.odb
 TILE_ECO_RESULTS := $(TILE_BUILD)/orfs/results/asap7/rnea_tile/eco
 $(TILE_BUILD)/eco.odb: $(TILE_BUILD)/eco.stamp $(TILE_BUILD)/final.odb
 	mkdir -p $(TILE_ECO_RESULTS)
+	$(call TILE_BACKEND_ORFS,run,RUN_SCRIPT=$(CURDIR)/flow/common/extract.tcl RUN_LOG_NAME_STEM=eco_extract \
+	  EXTRACT_DB=$(CURDIR)/$(TILE_BUILD)/final.odb EXTRACT_SPEF=$(CURDIR)/$(TILE_ECO_RESULTS)/eco_in.spef)
 	$(call TILE_BACKEND_ORFS,run,RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco \
 	  ECO_IN=$(CURDIR)/$(TILE_BUILD)/final.odb ECO_OUT=$(CURDIR)/$(TILE_ECO_RESULTS)/6_1_fill.odb \
+	  ECO_SPEF=$(CURDIR)/$(TILE_ECO_RESULTS)/eco_in.spef \
 	  ECO_SDC=$(CURDIR)/constraints/rnea_tile_flow.sdc ECO_HOLD_MARGIN=4)
 	cp $(TILE_RESULTS)/6_1_fill.sdc $(TILE_ECO_RESULTS)/6_1_fill.sdc
 	$(call TILE_BACKEND_ORFS,do-6_report do-gds,FLOW_VARIANT=eco)

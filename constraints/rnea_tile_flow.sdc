@@ -7,6 +7,7 @@ source [file join [file dirname [info script]] rnea_tile_func.sdc]
 unset_case_analysis [get_ports {scan_en test_mode}]
 
 # The specification allows 320 ps of signal slew at every corner. Repair
-# aims 20 ps below it, because wide select nets (the force file's read
-# ports) lose that much between estimate and extraction.
-set_max_transition 300 [current_design]
+# aims 50 ps below it: at a 300 ps aim, 5 pins of the force file's entries
+# (a chain link's SI pin among them) came out at 321 to 354 ps after
+# extraction, up to 18% over their estimate.
+set_max_transition 270 [current_design]

@@ -32,7 +32,15 @@ port                   dir    width  clock       meaning
 ``scan_out``           out    19                 scan chain outputs
 =====================  =====  =====  ==========  =====================================
 
-In functional use ``scan_en`` and ``test_mode`` are 0.
+In functional use ``scan_en`` and ``test_mode`` are 0. Scan shift is
+``scan_en`` and ``test_mode`` both at 1, which opens every clock gate. In the
+netlist each register then takes the previous register of its chain, while the
+RTL has no chains and its registers take their functional inputs. The outputs
+during and after a shift therefore follow from the chains' contents, and the
+first run after a shift must start with a reset. ``scan_en`` at 1 with
+``test_mode`` at 0 is not a supported state, since the registers behind closed
+gates would not shift. ``test_mode`` alone leaves every gate to its enable, so
+an idle block holds its outputs.
 
 Load port
 ---------

@@ -13,21 +13,21 @@ if {[env_var_exists_and_non_empty ECO_SETUP]} {
 set_dont_use $::env(DONT_USE_CELLS)
 
 # The kit has one set of extraction rules, so each corner reads the same
-# SPEF on its own.
-set spef [file rootname $::env(ECO_OUT)].spef
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
+# SPEF, written by flow/common/extract.tcl in a session of its own: in this
+# one, extract_parasitics would drop the router's patches from the database
+# that is written at the end.
 foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
+    read_spef -corner $corner $::env(ECO_SPEF)
 }
 report_worst_slack -max
 report_worst_slack -min
 
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-if {$setup >= 0 && $hold >= 0} {
-    utl::info FLW 940 "eco: setup $setup ps and hold $hold ps already met, the database is kept as it is"
+set slews [sta::max_slew_violation_count]
+utl::info FLW 942 "eco: setup $setup ps, hold $hold ps, $slews pins over the slew limit"
+if {$setup >= 0 && $hold >= 0 && $slews == 0} {
+    utl::info FLW 940 "eco: timing and slew already met, the database is kept as it is"
     write_db $::env(ECO_OUT)
     exit
 }
@@ -41,6 +41,9 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+if {$slews > 0} {
+    repair_design -verbose
+}
 repair_timing -setup -hold -setup_margin 0 -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 detailed_placement
 check_placement -verbose

@@ -3,7 +3,11 @@
 
 # memory clock pins
 # Each memory takes the leaf net of the nearest flop that no clock gate
-# drives, so it is clocked with the registers around it.
+# drives, so it is clocked with the registers around it, through a buffer of
+# its own beside its pin. Hung on the leaf net directly, a memory's 25 fF at
+# the end of up to 40 um of wire slowed the leaf's edge to 67 ps at TT and
+# made its leaf look late to the balancing below, which left the leaf's
+# flops 60 ps early.
 set block [ord::get_db_block]
 
 # A leaf is ungated when its buffers lead back to a tap with no clock gate
@@ -30,6 +34,7 @@ foreach inst [$block getInsts] {
         lappend leaves [list [$inst getLocation] $net]
     }
 }
+set memory_count 0
 foreach pin $top::memory_clock_pins {
     set box [$pin getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -45,7 +50,12 @@ foreach pin $top::memory_clock_pins {
         }
     }
     $pin connect $best
-    utl::info FLW 961 "clock: [[$pin getInst] getName] on [$best getName], [expr {$distance / 1000.0}] um from its flop"
+    set memory [[$pin getInst] getName]
+    set micron [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [get_pins $memory/clk] \
+        -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+        -buffer_name clock_memory_[incr memory_count] -net_name clock_memory_net_$memory_count
+    utl::info FLW 961 "clock: $memory on [$best getName], [expr {$distance / 1000.0}] um from its flop"
 }
 
 set ::clock_tree_built 1

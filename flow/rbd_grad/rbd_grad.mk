@@ -7,12 +7,15 @@ TOP_THREADS := 6
 TOP_RESULTS := $(call orfs_results,TOP)
 TOP_REPORTS := $(TOP_BUILD)/reports
 
-# The tile is hardened, so its RTL stays out of the top's synthesis. Its
-# views come from the tile flow unless TILE_VIEWS names others.
+# The tile is hardened, so its RTL stays out of the top's synthesis. The top
+# is built on early views of the tile's global route (TILE_VIEWS), so that
+# its back end runs beside the tile's detailed route, and its last repair
+# and sign-off take the routed tile's views (ECO_TILE_VIEWS). The abstract
+# LEF is the same in both.
 TOP_RTL ?= $(shell $(PYTHON) flow/common/rtl_files.py --top rbd_grad --stop=rnea_tile \
   $(wildcard rtl/rbd_pkg.sv rtl/rnea_schedule_pkg.sv) \
   $(filter-out rtl/rbd_pkg.sv rtl/rnea_schedule_pkg.sv,$(wildcard rtl/*.sv)))
-TILE_VIEWS ?= build/rnea_tile/views
+TILE_VIEWS ?= $(TOP_BUILD)/tile_views
 # Synthesis keeps the tile as a black box and needs only its pins; timing
 # from the floorplan on reads its Liberty.
 TOP_TILE_VIEWS := $(TILE_VIEWS)/rnea_tile.lef
@@ -80,7 +83,7 @@ top-final: $(TOP_BUILD)/final.odb
 top-image: $(TOP_BUILD)/place.png
 
 # stamps
-$(TOP_BUILD)/synth.stamp: FORCE
+$(TOP_BUILD)/synth.stamp: $(TOP_TILE_VIEWS) FORCE
 	$(call stamp,$@,$(TOP_SYNTH_INPUTS),$(TOP_RTL) $(TILE_VIEWS) $(ASAP7_DONT_USE) $(TOP_THREADS))
 
 $(TOP_BUILD)/floorplan.stamp: $(TOP_BUILD)/synth.stamp FORCE
@@ -175,8 +178,8 @@ $(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.stamp $(TOP_BUILD)/route.odb $(TILE_G
 # A top routed on early tile views (TILE_VIEWS) is repaired here against the
 # final ones (ECO_TILE_VIEWS). The result is the fill stage of an ORFS
 # variant of its own, which then writes the final database and GDS.
-ECO_TILE_VIEWS ?= $(TILE_VIEWS)
-TOP_ECO_INPUTS := $(TOP_BUILD)/final.stamp flow/common/eco.tcl flow/rbd_grad/route_setup.tcl \
+ECO_TILE_VIEWS ?= build/rnea_tile/views
+TOP_ECO_INPUTS := $(TOP_BUILD)/final.stamp flow/common/eco.tcl flow/common/extract.tcl flow/rbd_grad/route_setup.tcl \
   $(foreach view,rnea_tile.lef rnea_tile_SS.lib rnea_tile_FF.lib,$(ECO_TILE_VIEWS)/$(view)) $(TILE_GDS)
 TOP_ECO_RESULTS := $(TOP_BUILD)/orfs/results/asap7/rbd_grad/eco
 TOP_ECO_ORFS = $(call TOP_BACKEND_ORFS,$(1),TILE_VIEWS=$(abspath $(ECO_TILE_VIEWS)) $(2))
@@ -184,13 +187,16 @@ TOP_ECO_ORFS = $(call TOP_BACKEND_ORFS,$(1),TILE_VIEWS=$(abspath $(ECO_TILE_VIEW
 .PHONY: top-eco
 top-eco: $(TOP_BUILD)/eco.odb
 
-$(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/final.stamp FORCE
+$(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/final.stamp $(ECO_TILE_VIEWS)/rnea_tile.lef FORCE
 	$(call stamp,$@,$(TOP_ECO_INPUTS),$(ECO_TILE_VIEWS))
 
-$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.stamp $(TOP_BUILD)/final.odb
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.stamp $(TOP_BUILD)/final.odb $(ECO_TILE_VIEWS)/rnea_tile.lef
 	mkdir -p $(TOP_ECO_RESULTS)
+	$(call TOP_ECO_ORFS,run,RUN_SCRIPT=$(CURDIR)/flow/common/extract.tcl RUN_LOG_NAME_STEM=eco_extract \
+	  EXTRACT_DB=$(CURDIR)/$(TOP_BUILD)/final.odb EXTRACT_SPEF=$(CURDIR)/$(TOP_ECO_RESULTS)/eco_in.spef)
 	$(call TOP_ECO_ORFS,run,RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco \
 	  ECO_IN=$(CURDIR)/$(TOP_BUILD)/final.odb ECO_OUT=$(CURDIR)/$(TOP_ECO_RESULTS)/6_1_fill.odb \
+	  ECO_SPEF=$(CURDIR)/$(TOP_ECO_RESULTS)/eco_in.spef \
 	  ECO_SDC=$(CURDIR)/constraints/rbd_grad_flow.sdc ECO_SETUP=$(CURDIR)/flow/rbd_grad/route_setup.tcl \
 	  ECO_HOLD_MARGIN=4)
 	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
@@ -233,8 +239,12 @@ top-bumps: $(TOP_BUILD)/pdn.odb
 # session, from the tile's globally routed database. The tile's database is
 # read as it is and never rebuilt from here.
 TILE_VIEW_DB ?= build/rnea_tile/grt.odb
-top-tile-views: flow/rbd_grad/tile_views.tcl
-	test -f $(TILE_VIEW_DB)
+top-tile-views: $(TOP_BUILD)/tile_views/rnea_tile.lef
+
+$(TOP_BUILD)/tile_views.stamp: $(TILE_VIEW_DB) FORCE
+	$(call stamp,$@,$(TILE_VIEW_DB) flow/rbd_grad/tile_views.tcl)
+
+$(TOP_BUILD)/tile_views/rnea_tile.lef: $(TOP_BUILD)/tile_views.stamp
 	mkdir -p $(TOP_BUILD)/tile_views
 	$(foreach corner,WC TC BC,$(call orfs,TILE,run,TILE_RTL=x CORNER=$(corner) CORNERS= NUM_CORES=2 \
 	  WORK_HOME=$(CURDIR)/$(TOP_BUILD)/tile_views/orfs RUN_SCRIPT=$(CURDIR)/flow/rbd_grad/tile_views.tcl \

@@ -14,9 +14,10 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
 # Setup keeps 30 ps after the tree and at global route, because the routed
 # tile came out 20 ps worse than its global route (+5.0 to -15.5 ps), and a
 # last repair on the routed tile should have little left to do. Hold keeps
-# 6 ps at each corner, of which flat timing at the top takes 4 to 6 ps.
+# 10 ps at each corner: flat timing at the top takes 4 to 6 ps of it, and
+# a 6 ps margin left +1.9 ps at FF in sign-off.
 export SETUP_SLACK_MARGIN = 30
-export HOLD_SLACK_MARGIN = 6
+export HOLD_SLACK_MARGIN = 10
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/rnea_tile/route_setup.tcl
