@@ -168,7 +168,7 @@ $(TILE_BUILD)/eco.odb: $(TILE_BUILD)/eco.stamp $(TILE_BUILD)/final.odb
 	$(call TILE_BACKEND_ORFS,run,RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco \
 	  ECO_IN=$(CURDIR)/$(TILE_BUILD)/final.odb ECO_OUT=$(CURDIR)/$(TILE_ECO_RESULTS)/6_1_fill.odb \
 	  ECO_SPEF=$(CURDIR)/$(TILE_ECO_RESULTS)/eco_in.spef \
-	  ECO_SDC=$(CURDIR)/constraints/rnea_tile_flow.sdc ECO_HOLD_MARGIN=4)
+	  ECO_SDC=$(CURDIR)/constraints/rnea_tile_flow.sdc ECO_HOLD_MARGIN=4 ECO_SLEW_LIMIT=310)
 	cp $(TILE_RESULTS)/6_1_fill.sdc $(TILE_ECO_RESULTS)/6_1_fill.sdc
 	$(call TILE_BACKEND_ORFS,do-6_report do-gds,FLOW_VARIANT=eco)
 	$(call tile_timing,$(TILE_ECO_RESULTS)/6_final.odb,eco)

@@ -12,6 +12,13 @@ if {[env_var_exists_and_non_empty ECO_SETUP]} {
 }
 set_dont_use $::env(DONT_USE_CELLS)
 
+# The flow's slew aim lies well below the specification's limit to cover the
+# estimate. Parasitics are extracted here, so a pin calls for a repair only
+# above ECO_SLEW_LIMIT (ps), just under that limit.
+if {[env_var_exists_and_non_empty ECO_SLEW_LIMIT]} {
+    set_max_transition $::env(ECO_SLEW_LIMIT) [current_design]
+}
+
 # The kit has one set of extraction rules, so each corner reads the same
 # SPEF, written by flow/common/extract.tcl in a session of its own: in this
 # one, extract_parasitics would drop the router's patches from the database
