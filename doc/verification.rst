@@ -36,18 +36,23 @@ run               what it covers
 ``stream``        33 rounds: every input index with both signs, nominal runs,
                   idle rounds, and a 17-cycle stall between two rounds
 ``clip``          a heavy arm whose runs clip; then a case in which only the
-                  second vector unit's results clip
+                  second vector unit's results clip (6 lanes); then the
+                  ``carry`` case (see below)
 ``extremes``      operands over the whole Q12 range, so that every lane takes
                   extreme products and clips
 ``reset``         a reset in mid-stream, then the whole stream again
-``test_mode``     the clip case, then ``test_mode`` alone and ``scan_en`` alone
-                  (the torque registers hold), then both for three cycles (every
-                  gate opens and the idle result path, all zero, is loaded), and
-                  the clip case again
+``test_mode``     the clip case, then ``test_mode`` alone (the torque registers
+                  hold), then a scan shift of both chains, then a reset and the
+                  clip case again
 ================  ==============================================================
 
-The ``test_mode`` run is listed as an extra bench in the tile's sign-off
-configuration until the design file's run list takes it.
+The ``carry`` case has two heavy runs chosen for data patterns that random
+vectors seldom give. In one, a partial sum of lane 2 has its low 16 bits all
+at 1, so the two carry-save words into the accumulate adder propagate across
+bits 15 to 0. In the other, a slot 1 entry read on port B (offset 25, round
+cycle 338) has bit 3 of its z value set, and that bit reaches a torque. The
+generator checks the first pattern against a copy of the lane arithmetic with
+the carry out of bit 15 forced, and stops if no torque would change.
 
 Top bench
 ---------
@@ -61,7 +66,8 @@ watchdog gives it twice its knots plus a fixed time for its ring traffic.
 In every run, a drain word is held with ``drain_valid`` until it is taken, and
 ``drain_data`` does not change while ``drain_valid`` is 0. ``ring_out_data``
 does not change while ``ring_out_valid`` is 0. These checks pause during a
-reset and while ``scan_en`` is 1.
+reset and while ``scan_en`` is 1, and stay off from a scan shift until the
+reset after it.
 
 =====================  =========================================================
 run                    what it covers
@@ -82,64 +88,110 @@ run                    what it covers
 ``load_rules``         rejected headers, a load to a busy knot buffer, a start
                        that must wait for its load, the load counter
 ``registers``          register reset values, k and N range errors, W1C
-``test_mode``          ``test_mode`` alone holds the ring output; with ``scan_en``
-                       as well, one ring edge loads the idle input byte into
-                       ``ring_out_data``; then both resets and a one-knot horizon
+``test_mode``          ``test_mode`` alone holds the ring output; then a scan
+                       shift of all 19 chains; then both resets and a one-knot
+                       horizon
 =====================  =========================================================
-
-The ``test_mode`` run is listed as an extra bench in the top's sign-off
-configuration until the design file's run list takes it.
 
 Figures of the ``workload`` run at 3 lanes (II 480): ``knot_cycles`` 1,920 and
 ``horizon_cycles`` 61,758 against the specification's 1,920 and 63,360.
+
+Scan shift in the benches
+-------------------------
+
+Scan shift is ``scan_en`` and ``test_mode`` both at 1. In a netlist after
+scan insertion every flop then takes the previous flop of its chain, and
+every stage inverts, since the kit's scan flop has only an inverted output.
+The RTL has no chains, and there the open gates load every register from its
+functional input. The outputs during a shift are not judged, because they
+depend on what the chains hold. After the shift both enables fall, the block
+is reset, and a normal stream or horizon must match the vectors bit for bit.
+
+Each bench drives its own pseudo-random pattern into every ``scan_in`` and
+records ``scan_in`` and ``scan_out`` in every cycle of the chain's clock. A
+chain whose ``scan_out`` moves must return the pattern. Its delay is the
+smallest one under which every later change of ``scan_out`` follows a change
+of ``scan_in``, with at least 64 changes compared, and it must not exceed the
+chain's limit. Changes are compared rather than levels because of the
+inversions. The limits come from the synthesized netlists:
+
+==================  ==============================================  =======
+chain               limit                                           clock
+==================  ==============================================  =======
+tile 0, 1 and top   every flop of the tile, 5,868 at 3 lanes and    core
+0 to 15             7,083 at 6
+top 16, 17          every flop of the top's own logic, 5,036        core
+top 18              the 245 flops on ``ring_clk``                   ring
+==================  ==============================================  =======
+
+Each clock shifts for the longest limit on it plus 65 cycles (5,933 core
+cycles at 3 lanes, and 310 ring cycles at the top).
+
+A chain whose ``scan_out`` never moves is taken as absent. The chains of one
+group (the tile's two, the top's 0 to 15, the top's 16 to 18) must all shift
+or all stay still. Where a whole group is absent, the RTL rule is checked
+instead, because it shows that the clock gates' test enables open. In the
+tile, the torque registers hold the idle result path (all zero) after three
+shift cycles. At the top, ``ring_out_data`` holds the idle ring input after
+the first ring edge. The synthesized netlists have no chains, so they are
+judged by that rule too. In the top's netlists the tiles are their RTL, so
+chains 0 to 15 stay at 0 while 16 to 18 shift.
+
+On the routed netlists that gatesim ran, every measured delay equals the
+length of its chain in the flow's chain list: 2,911 and 2,957 flops in the
+tile, and 2,393, 2,394 and 245 at the top.
+
+``scan_en`` alone, with ``test_mode`` at 0, is not a supported state and is
+not driven. The tile's earlier ``test_mode`` run drove it and expected the
+torque registers to hold. That is true of the RTL but not of a scan netlist,
+where ``scan_en`` moves every flop behind an open gate. Both earlier runs also
+expected the RTL's result of a shift from the netlists (cleared torque
+registers in the tile, and at the top the idle ring byte and no drain word),
+which the interface document leaves to the chains' contents. They failed on
+every netlist for these reasons.
 
 Mutants that survive
 --------------------
 
 At 3 lanes (default seed, with the ``test_mode`` runs) the top meets both
 mutant bars: 28 of 30 caught over all modules and 18 of 20 in control logic.
-The tile meets the control bar (19 of 20) and misses the bar over all modules
-by one mutant (25 of 30, with 26 needed). The ``test_mode`` runs and the port
-hold checks catch the tile's test enable stuck at 0 (tile 95), which survived
-before. The survivors and what each needs:
+The tile meets both: 27 of 30 over all modules (26 needed) and 20 of 20 in
+control logic. The ``test_mode`` runs and the port hold checks catch the
+tile's test enable stuck at 0 (tile 95), and the ``carry`` case catches a
+carry fault of lane 2's accumulate adder (tile 13) and a stuck z bit on read
+port B (tile 7). The survivors and what each needs:
 
 =======  =============================================  ===========================================
 mutant   change                                         status
 =======  =============================================  ===========================================
 tile 4   test enable stuck at 0 at one force-file       seen only in scan shift. Every entry is
-         entry gate                                     written before it is read, so a shifted
-                                                        entry never reaches a torque. The scan shift
-                                                        simulation on the netlist breaks at that
-                                                        entry's flops.
-tile 7   one bit of a slot 1 entry's z value stuck at   not equivalent. Port B loads this z value
-         0 on read port B                               into X and lane 2 takes X2 times ONE, so
-                                                        the bit reaches a result. Whether any later
-                                                        read uses that result's z value has not been
-                                                        traced yet.
+         entry gate                                     written before it is read, and a shift is
+                                                        followed by a reset, so a shifted entry never
+                                                        reaches a torque. The scan shift simulation
+                                                        on the netlist breaks at that entry's flops.
 tile 12  reset inverted in the gate of a unit's result  equivalent. The gate is then always open.
          control pipeline                               Only stage 5 is used, and only with its
                                                         ``last`` bit, which was shifted in with the
                                                         same fields either way. In reset the gate
                                                         is closed only when ``last`` is 0 at every
                                                         stage.
-tile 13  carry of bit 15 of the accumulate adder taken  not equivalent. It adds 2^16 to an accumulate
-         as generate or propagate                       whose two carry-save words propagate across
-                                                        bits 15 to 0, which the vectors have not
-                                                        given. Needs a vector case with such an
-                                                        accumulate in lane 2.
 tile 27  a write-enable term stuck at 1 for entry 7 of  equivalent under the specification's
          slot 1                                         broadcast timing. The idle write address is
                                                         the preload register's offset, which is 7
                                                         only in the cycle in which item 7 itself is
-                                                        written.
+                                                        written, or after a reset during which the
+                                                        tag carried item 7. Then the next slot 1 run
+                                                        writes item 7 before any read.
 top 5    slot compare stuck at 1 for entry 8 of slot 0  equivalent for the generated program. Offset
                                                         8 (qdd of joints 3 to 5) is only preloaded
                                                         and is read only in round cycles 266 to 332
                                                         of the run's own first round. Slot 1's
                                                         preload, which also hits the entry, comes in
                                                         round cycles 1 to 10 of the next round.
-top 11   one propagate bit of the accumulate adder      as tile 13.
-         stuck at 0
+top 11   one propagate bit of the accumulate adder      not equivalent. Like the tile's carry fault
+         stuck at 0                                     that the ``carry`` case catches, it needs a
+                                                        carry-save pattern in that lane that the
+                                                        top's vectors do not give.
 top 106  every beat taken as a CONST beat               equivalent. No program word reads the
                                                         constant bus in round cycles 0 to 10, and
                                                         every later load has its own CONST beat.
@@ -197,6 +249,9 @@ check                           bad input and what it printed
                                 tied low: chain 0 fails (1,885 of 3,671 bits wrong), chain 1
                                 passes; with one scan input tied low the chain trace stops
 ``model/tile_sim.py``           a corrupted program word is rejected (a model test)
+``carry`` case check            the same jobs drawn from seed 0 instead of 60: no run has a lane 2
+(``model/make_vectors.py``)     sum that a carry out of bit 15 would change, so the generator
+                                would stop
 tile bench watchdog             a scratch copy of the bench whose deadline leaves out the drain
                                 rounds: ``watchdog: cycle 15469 passed`` (``stream``)
 tile bench: torque hold         scratch RTL with the torque register gate's enable tied to 1:
@@ -204,7 +259,12 @@ tile bench: torque hold         scratch RTL with the torque register gate's enab
 tile bench: reset value         scratch RTL with the reset term of that gate tied to 0:
                                 ``mid-stream reset: torque registers ... not their reset value``
 tile ``test_mode`` run          scratch RTL with that gate's test enable tied to 0:
-                                ``shift in test mode: torque registers ... not their reset value``
+                                ``shift in test mode: torque registers 0 2024a9, not their reset
+                                value``
+tile chain check                scratch RTL whose ``scan_out[0]`` toggles every cycle while
+                                ``scan_out[1]`` stays 0: ``chain 0: scan_out moves but does not
+                                return scan_in within 5868 cycles`` and ``1 of 2 chains shift,
+                                the other never moves``
 top bench: ring output hold     scratch RTL with the ring output gate's enable tied to 1:
                                 ``ring_out_data changed from 52 to 00 without ring_out_valid``
 top ``test_mode`` run           scratch RTL with that gate's test enable tied to 0:

@@ -11,8 +11,8 @@ if __package__ in (None, ""):
 from model import arm as armmod
 from model import top
 from model.cordic import cordic
-from model.fixed import pack_values, to_q12
-from model.program import evaluate, program
+from model.fixed import ACC_BITS, ONE, accumulate, pack_values, round_sat, to_q12, wrap
+from model.program import evaluate, operand, preload_entries, program
 from model.schedule import LANES, ProgramWord, default_schedule
 from model.tile_sim import Job, Round, TileSim, check
 
@@ -178,6 +178,17 @@ def tile_cases(schedule, light, heavy):
     if not units:
         raise SystemExit("tile case extremes shows no saturation")
 
+    # Heavy runs picked for two rare data patterns: a lane 2 partial sum whose
+    # low 16 bits are all ones, so that both carry-save words propagate across
+    # bits 15 to 0 of the accumulate adder, and a slot 1 entry read on port B
+    # in round cycle 338 whose z value has bit 3 set and reaches a torque.
+    rng = random.Random(60)
+    jobs = [(0, 15, 0, 0), (1, 15, 0, 0), (1, 15, 0, 0), (1, 4, 1, 0), (0, 15, 0, 0)]
+    rounds = tile_rounds(rng, jobs, heavy=True)
+    write_tile_case("carry", rounds, heavy, schedule)
+    if not any(carry_changes_torque(spec, heavy) for spec in rounds if spec.job.valid):
+        raise SystemExit("tile case carry has no lane 2 sum that propagates across bits 15 to 0")
+
     # Heavy runs whose first clips come from vector unit 1, so that tau_sat
     # depends on that unit's clip flags alone for some torques. A tile of
     # 3 lanes has one unit, and no such case.
@@ -212,6 +223,34 @@ def flags_from_unit(schedule, trace, image, unit):
             if instruction.joint is not None and sat and not other:
                 count += 1
     return count
+
+
+def carry_changes_torque(spec, image):
+    """Whether a carry wrongly taken out of bit 15 in lane 2 would change a torque."""
+    entries, _ = preload_entries(spec.items, spec.job.index, spec.job.sign, spec.job.k)
+    expected = [value for value, _ in evaluate(program(), entries, image).torques]
+    values = dict(entries)
+    x = y = [0, 0, 0]
+    torques = [None] * armmod.JOINTS
+    for instruction in program():
+        acc = [0, 0, 0]
+        for k, cycle in enumerate(instruction.cycles):
+            if cycle.x is not None:
+                x = operand(cycle.x, values, image)
+            if cycle.y is not None:
+                y = operand(cycle.y, values, image)
+            select = list(x) + list(y) + [ONE]
+            for lane, (a_sel, b_sel, neg, en) in enumerate(cycle.lanes):
+                if k == 0:
+                    acc[lane] = 0
+                if en:
+                    acc[lane] = accumulate(acc[lane], select[a_sel], select[b_sel], neg)
+                    if lane == 2 and acc[lane] & 0xFFFF == 0xFFFF:
+                        acc[lane] = wrap(acc[lane] + (1 << 16), ACC_BITS)
+        values[instruction.dest] = [round_sat(value)[0] for value in acc]
+        if instruction.joint is not None:
+            torques[instruction.joint] = values[instruction.dest][2]
+    return torques != expected
 
 
 def extreme_value(rng):

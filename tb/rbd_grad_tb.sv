@@ -1383,9 +1383,128 @@ module rbd_grad_tb;
     expect_register(REG_ERROR, 32'h0, "after passing traffic");
   endtask
 
-  // Test mode. With scan_en and test_mode at 1 every clock gate is open, so the idle ring
-  // output register takes the idle input byte at the next ring edge. A short horizon after both resets shows that
-  // the block works again.
+  // Scan shift. Chains 0 to 15 are the tiles' two chains each, 16 and 17 the top's flops on
+  // core_clk and 18 the ring's flops. A tile chain is no longer than all of the tile's flops
+  // (5,868 at 3 lanes, 7,083 at 6), chains 16 and 17 no longer than all of the top's own flops
+  // (5,036), and the ring chain holds the 245 flops on ring_clk. Each domain shifts for its
+  // longest limit plus the compared stretch. In the top's netlists the tiles are RTL, so
+  // their chains never move while 16 to 18 shift.
+  localparam int CHAINS = 19;
+  localparam int RING_CHAIN = 18;
+  localparam int TILE_CHAIN_LIMIT = (rbd_pkg::LANES == 3) ? 5868 : 7083;
+  localparam int TOP_CHAIN_LIMIT = 5036;
+  localparam int RING_CHAIN_LIMIT = 245;
+  localparam int COMPARED = 64;
+  localparam int CORE_SHIFT = ((TILE_CHAIN_LIMIT > TOP_CHAIN_LIMIT) ? TILE_CHAIN_LIMIT : TOP_CHAIN_LIMIT) + COMPARED + 1;
+  localparam int RING_SHIFT = RING_CHAIN_LIMIT + COMPARED + 1;
+
+  bit chain_in [CHAINS][CORE_SHIFT];
+  bit chain_out [CHAINS][CORE_SHIFT];
+
+  // Every stage inverts, so a chain is judged by where its output changes, never by level.
+  // The delay is the smallest one under which every later change of scan_out follows a
+  // change of scan_in, and it must leave at least COMPARED cycles to compare.
+  function automatic int chain_delay(int chain, int limit, int cycles);
+    bit same;
+    for (int delay = 1; delay <= limit && delay + COMPARED < cycles; delay++) begin
+      same = 1'b1;
+      for (int t = delay + 1; t < cycles && same; t++)
+        if ((chain_out[chain][t] ^ chain_out[chain][t - 1]) != (chain_in[chain][t - delay] ^ chain_in[chain][t - delay - 1]))
+          same = 1'b0;
+      if (same)
+        return delay;
+    end
+    return -1;
+  endfunction
+
+  function automatic bit chain_moved(int chain, int cycles);
+    for (int t = 1; t < cycles; t++)
+      if (chain_out[chain][t] != chain_out[chain][0])
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic logic [15:0] pattern_next(logic [15:0] state);
+    return {state[14:0], state[15] ^ state[13] ^ state[12] ^ state[10]};
+  endfunction
+
+  // chains shifting out of first to last, all or none
+  function automatic int chains_shifting(int first, int last, bit moved [CHAINS], string what);
+    int count = 0;
+    for (int c = first; c <= last; c++)
+      if (moved[c])
+        count = count + 1;
+    if (count != 0 && count != last - first + 1)
+      fail($sformatf("%s: %0d of %0d chains shift, the others never move", what, count, last - first + 1));
+    return count;
+  endfunction
+
+  // Both enables open every clock gate. The RTL has no chains, so there the idle ring output
+  // register takes the idle input byte at the first ring edge. Later edges are not judged,
+  // because the node's own state, loaded along with it, can then open the output gate.
+  task automatic shift_chains();
+    logic [15:0] pattern [CHAINS];
+    logic [8:0] first_ring_output;
+    bit moved [CHAINS];
+    int delay;
+    int limit;
+    int cycles;
+
+    foreach (pattern[c])
+      pattern[c] = 16'hACE1 + 16'(97 * c);
+    outputs_checked = 1'b0;
+    drain_ignore = 1'b1;
+    @(posedge ring_clk);
+    #(RING_PERIOD / 4.0);
+    scan_en = 1'b1;
+    fork
+      for (int t = 0; t < CORE_SHIFT; t++) begin
+        @(posedge core_clk);
+        #(drive_delay);
+        for (int c = 0; c < RING_CHAIN; c++) begin
+          chain_out[c][t] = scan_out[c];
+          pattern[c] = pattern_next(pattern[c]);
+          chain_in[c][t] = pattern[c][0];
+          scan_in[c] = pattern[c][0];
+        end
+      end
+      for (int t = 0; t < RING_SHIFT; t++) begin
+        @(posedge ring_clk);
+        #(RING_PERIOD / 4.0);
+        if (t == 0)
+          first_ring_output = {ring_out_valid, ring_out_data};
+        chain_out[RING_CHAIN][t] = scan_out[RING_CHAIN];
+        pattern[RING_CHAIN] = pattern_next(pattern[RING_CHAIN]);
+        chain_in[RING_CHAIN][t] = pattern[RING_CHAIN][0];
+        scan_in[RING_CHAIN] = pattern[RING_CHAIN][0];
+      end
+    join
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+
+    for (int c = 0; c < CHAINS; c++) begin
+      cycles = (c == RING_CHAIN) ? RING_SHIFT : CORE_SHIFT;
+      limit = (c == RING_CHAIN) ? RING_CHAIN_LIMIT : (c < 16) ? TILE_CHAIN_LIMIT : TOP_CHAIN_LIMIT;
+      moved[c] = chain_moved(c, cycles);
+      if (!moved[c])
+        continue;
+      delay = chain_delay(c, limit, cycles);
+      if (delay < 0)
+        fail($sformatf("chain %0d: scan_out moves but does not return scan_in within %0d cycles", c, limit));
+      else
+        note($sformatf("chain %0d: scan_in reaches scan_out after %0d cycles", c, delay));
+    end
+    if (chains_shifting(0, 15, moved, "tile chains") == 0)
+      note("tile chains 0 to 15 do not move");
+    if (chains_shifting(16, RING_CHAIN, moved, "top chains") == 0) begin
+      if (first_ring_output[7:0] !== ring_in_data)
+        fail($sformatf("shift in test mode: ring_out_data %h, not the idle input %h", first_ring_output[7:0], ring_in_data));
+      note("top chains 16 to 18 do not move; the shift loaded the idle input into ring_out_data");
+    end
+  endtask
+
+  // After a shift the block holds the chains' contents, so it starts again from both resets.
   task automatic test_test_mode();
     read_case(SHORT);
     initial_reset();
@@ -1400,17 +1519,7 @@ module rbd_grad_tb;
     repeat (4) @(posedge ring_clk);
     if (ring_out_data !== ID_VALUE[31:24] || ring_out_valid !== 1'b0)
       fail($sformatf("test_mode alone: ring output %b %h", ring_out_valid, ring_out_data));
-    // One ring edge only, because from the second one on the node's own state, shifted
-    // along, can open the output gate by its enable.
-    #(RING_PERIOD / 4.0);
-    scan_en = 1'b1;
-    @(posedge ring_clk);
-    #(RING_PERIOD / 4.0);
-    if (ring_out_data !== ring_in_data)
-      fail($sformatf("shift in test mode: ring_out_data %h, not the idle input %h", ring_out_data, ring_in_data));
-    scan_en = 1'b0;
-    test_mode = 1'b0;
-    note("test mode shift seen at the ring output");
+    shift_chains();
 
     // whatever the shift sent on the ring is not a message
     repeat (2) @(posedge ring_clk);
@@ -1418,6 +1527,7 @@ module rbd_grad_tb;
     #(RING_PERIOD / 4.0);
 
     initial_reset();
+    drain_ignore = 1'b0;
     load_link(SHORT);
     load_knots(SHORT, 0, 1, 0);
     run_horizon(SHORT, 0, 1, 0, "after test mode");

@@ -341,9 +341,7 @@ module rnea_tile_tb;
     $display("[%s] %0d torques compared after the reset", test_name, seen);
   endtask
 
-  // Test mode. scan_en alone, or test_mode alone, leaves every clock gate to its enable, so
-  // the idle tile holds its last torque. Both together open every gate, and the torque
-  // registers then take the idle tile's result path, which is all zero.
+  // Test mode alone leaves every clock gate to its enable, so the idle tile holds its last torque.
   task automatic check_held(logic [22:0] held, string what);
     repeat (4) begin
       @(posedge core_clk);
@@ -353,6 +351,94 @@ module rnea_tile_tb;
     end
   endtask
 
+  // Scan shift. Every flop of the tile is on one of its two chains, so no chain is longer
+  // than the tile's flop count in synthesis (5,868 at 3 lanes, 7,083 at 6). The shift runs
+  // that long plus the compared stretch, so that a pattern has passed every chain.
+  localparam int CHAINS = 2;
+  localparam int CHAIN_LIMIT = (rbd_pkg::LANES == 3) ? 5868 : 7083;
+  localparam int COMPARED = 64;
+  localparam int SHIFT_CYCLES = CHAIN_LIMIT + COMPARED + 1;
+
+  bit chain_in [CHAINS][SHIFT_CYCLES];
+  bit chain_out [CHAINS][SHIFT_CYCLES];
+
+  // Every stage inverts, so a chain is judged by where its output changes, never by level.
+  // The delay is the smallest one under which every later change of scan_out follows a
+  // change of scan_in, and it must leave at least COMPARED cycles to compare.
+  function automatic int chain_delay(int chain, int limit, int cycles);
+    bit same;
+    for (int delay = 1; delay <= limit && delay + COMPARED < cycles; delay++) begin
+      same = 1'b1;
+      for (int t = delay + 1; t < cycles && same; t++)
+        if ((chain_out[chain][t] ^ chain_out[chain][t - 1]) != (chain_in[chain][t - delay] ^ chain_in[chain][t - delay - 1]))
+          same = 1'b0;
+      if (same)
+        return delay;
+    end
+    return -1;
+  endfunction
+
+  function automatic bit chain_moved(int chain, int cycles);
+    for (int t = 1; t < cycles; t++)
+      if (chain_out[chain][t] != chain_out[chain][0])
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // The RTL has no chains, and there both enables open every gate, so the torque registers
+  // take the idle tile's result path, which is all zero.
+  task automatic run_shift();
+    logic [15:0] pattern [CHAINS];
+    logic [23:0] early;
+    bit moved [CHAINS];
+    int delay;
+    int present = 0;
+
+    pattern[0] = 16'hACE1;
+    pattern[1] = 16'h1D0F;
+    monitor_on = 1'b0;
+    outputs_checked = 1'b0;
+    deadline = core_cycle + SHIFT_CYCLES + 64;
+    #(drive_delay);
+    scan_en <= 1'b1;
+    test_mode <= 1'b1;
+    for (int t = 0; t < SHIFT_CYCLES; t++) begin
+      @(posedge core_clk);
+      #(drive_delay);
+      if (t == 2)
+        early = {tau_valid, tau_slot, tau_sat, tau_joint, tau_data};
+      for (int c = 0; c < CHAINS; c++) begin
+        chain_out[c][t] = scan_out[c];
+        pattern[c] = {pattern[c][14:0], pattern[c][15] ^ pattern[c][13] ^ pattern[c][12] ^ pattern[c][10]};
+        chain_in[c][t] = pattern[c][0];
+        scan_in[c] <= pattern[c][0];
+      end
+    end
+    scan_en <= 1'b0;
+    test_mode <= 1'b0;
+    scan_in <= '0;
+
+    for (int c = 0; c < CHAINS; c++) begin
+      moved[c] = chain_moved(c, SHIFT_CYCLES);
+      if (!moved[c])
+        continue;
+      present = present + 1;
+      delay = chain_delay(c, CHAIN_LIMIT, SHIFT_CYCLES);
+      if (delay < 0)
+        fail($sformatf("chain %0d: scan_out moves but does not return scan_in within %0d cycles", c, CHAIN_LIMIT));
+      else
+        $display("[%s] chain %0d: scan_in reaches scan_out after %0d cycles", test_name, c, delay);
+    end
+    if (present != 0 && present != CHAINS)
+      fail($sformatf("%0d of %0d chains shift, the other never moves", present, CHAINS));
+    if (present == 0) begin
+      if (early !== '0)
+        fail($sformatf("shift in test mode: torque registers %b %h, not their reset value", early[23], early[22:0]));
+      $display("[%s] no chains; the shift cleared the torque registers", test_name);
+    end
+  endtask
+
+  // After a shift the tile holds the chains' contents, so the next stream starts with a reset.
   task automatic run_test_mode();
     logic [22:0] held;
     run_stream("clip");
@@ -363,19 +449,7 @@ module rnea_tile_tb;
     #(drive_delay);
     test_mode <= 1'b1;
     check_held(held, "test_mode alone");
-    #(drive_delay);
-    test_mode <= 1'b0;
-    scan_en <= 1'b1;
-    check_held(held, "scan_en alone");
-
-    #(drive_delay);
-    test_mode <= 1'b1;
-    repeat (3) @(posedge core_clk);
-    check_cleared("shift in test mode");
-    #(drive_delay);
-    scan_en <= 1'b0;
-    test_mode <= 1'b0;
-    $display("[%s] test mode shift seen at the torque port", test_name);
+    run_shift();
 
     run_stream("clip");
   endtask
@@ -401,13 +475,15 @@ module rnea_tile_tb;
     end
   end
 
-  // In unit_clip the first clips of some runs come from vector unit 1 alone.
+  // In unit_clip the first clips of some runs come from vector unit 1 alone. The carry case
+  // holds two rare data patterns that random runs seldom give.
   initial begin
     wait (selected);
     if (test_name == "clip") begin
       run_stream("clip");
       if (rbd_pkg::UNITS > 1)
         run_stream("unit_clip");
+      run_stream("carry");
       finish_run();
     end
   end
