@@ -33,10 +33,21 @@ foreach key [array names ::clock_arrival::chosen] {{
     set pin $::clock_arrival::chosen($key)
     puts $out "reference [get_full_name $pin] [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]"
 }}
+
+# A port that reaches no register has a slack of minus its arrival in the
+# flat netlist (an unloaded input is its own endpoint), so it is reported
+# as unconstrained, as the Liberty has it.
 foreach port [get_ports *] {{
     set name [get_full_name $port]
     set kind [expr {{$name in $clocks ? "clock" : [get_property $port direction]}}]
-    puts $out "port $name $kind [get_property $port slack_max] [get_property $port slack_min]"
+    set slacks {{}}
+    foreach side {{max min}} {{
+        set slack [get_property $port slack_$side]
+        set from [expr {{$kind eq "output" ? "-to" : "-from"}}]
+        if {{$kind ne "clock" && ![llength [find_timing_paths $from $port -path_delay $side]]}} {{ set slack INF }}
+        lappend slacks $slack
+    }}
+    puts $out "port $name $kind [join $slacks]"
 }}
 close $out
 """

@@ -34,10 +34,17 @@ proc clock_branch_of {clock_pin patterns} {
     return ""
 }
 
-# dict of branch instance name -> list of register clock-pin arrivals (ps)
-proc clock_branches {clock patterns} {
+# dict of branch instance name -> list of register clock-pin arrivals (ps),
+# leaving out registers whose master matches one of the skipped patterns
+proc clock_branches {clock patterns {skipped {}}} {
     set branches {}
     foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+        set master [get_property [get_cells -of_objects $pin] ref_name]
+        set skip 0
+        foreach pattern $skipped {
+            if {[string match $pattern $master]} { set skip 1 }
+        }
+        if {$skip} continue
         set arrival [get_property $pin arrival_max_rise]
         if {![string is double -strict $arrival]} continue
         set branch [clock_branch_of $pin $patterns]

@@ -2,12 +2,13 @@
 # the tree's real arrival
 
 # memory clock pins
-# Each memory takes the leaf net of the nearest flop that no clock gate
-# drives, so it is clocked with the registers around it, through a buffer of
-# its own beside its pin. Hung on the leaf net directly, a memory's 25 fF at
-# the end of up to 40 um of wire slowed the leaf's edge to 67 ps at TT and
-# made its leaf look late to the balancing below, which left the leaf's
-# flops 60 ps early.
+# Each memory is clocked beside the leaf of the nearest flop that no clock
+# gate drives, by a buffer of its own on that leaf's input net, so that it
+# stands at the leaf's level of the tree. Hung on the leaf net itself, a
+# memory's 25 fF at the end of up to 40 um of wire slowed the leaf's edge to
+# 67 ps at TT and made its leaf look late to the balancing below, which left
+# the leaf's flops 60 ps early. Behind the leaf buffer, the memories came
+# 40 ps after their flops.
 set block [ord::get_db_block]
 
 # A leaf is ungated when its buffers lead back to a tap with no clock gate
@@ -35,6 +36,7 @@ foreach inst [$block getInsts] {
     }
 }
 set memory_count 0
+set memory_buffers {}
 foreach pin $top::memory_clock_pins {
     set box [$pin getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -49,18 +51,27 @@ foreach pin $top::memory_clock_pins {
             set best [lindex $leaf 1]
         }
     }
-    $pin connect $best
-    set memory [[$pin getInst] getName]
-    set micron [$block getDbUnitsPerMicron]
-    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [get_pins $memory/clk] \
-        -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
-        -buffer_name clock_memory_[incr memory_count] -net_name clock_memory_net_$memory_count
-    utl::info FLW 961 "clock: $memory on [$best getName], [expr {$distance / 1000.0}] um from its flop"
+    set parent $best
+    foreach iterm [$best getITerms] {
+        if {[$iterm isOutputSignal]} { set parent [[[$iterm getInst] findITerm A] getNet] }
+    }
+    $pin connect $parent
+    lappend memory_buffers [list [[$pin getInst] getName] $x $y]
+    utl::info FLW 961 "clock: [[$pin getInst] getName] beside [$best getName], [expr {$distance / 1000.0}] um from its flop"
 }
 
 set ::clock_tree_built 1
 source $::env(TOP_FLOW_SDC)
 source $::env(FLOW_TOP)/clock_rc.tcl
+estimate_parasitics -placement
+
+set micron [$block getDbUnitsPerMicron]
+foreach entry $memory_buffers {
+    lassign $entry memory x y
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [get_pins $memory/clk] \
+        -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+        -buffer_name clock_memory_[incr memory_count] -net_name clock_memory_net_$memory_count
+}
 estimate_parasitics -placement
 
 # Local trees against the tiles
@@ -80,7 +91,7 @@ set delay_cell BUFx2_ASAP7_75t_L
 
 proc tap_spreads {} {
     set spreads {}
-    dict for {tap arrivals} [clock_branches core_clk {clock_tap*}] {
+    dict for {tap arrivals} [clock_branches core_clk {clock_tap*} {fakeram*}] {
         dict set spreads $tap [clock_spread $arrivals]
     }
     return $spreads
