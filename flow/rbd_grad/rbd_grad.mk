@@ -190,6 +190,10 @@ top-eco: $(TOP_BUILD)/eco.odb
 $(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/final.stamp $(ECO_TILE_VIEWS)/rnea_tile.lef FORCE
 	$(call stamp,$@,$(TOP_ECO_INPUTS),$(ECO_TILE_VIEWS))
 
+# The tile's views carry only the late clock-to-output arc, so they are 16 to
+# 19 ps optimistic for hold at SS on the tile's outputs (10 ps at FF). Once
+# the repair has work, it keeps 20 ps of hold.
+TOP_ECO_HOLD_MARGIN := 20
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.stamp $(TOP_BUILD)/final.odb $(ECO_TILE_VIEWS)/rnea_tile.lef
 	mkdir -p $(TOP_ECO_RESULTS)
 	$(call TOP_ECO_ORFS,run,RUN_SCRIPT=$(CURDIR)/flow/common/extract.tcl RUN_LOG_NAME_STEM=eco_extract \
@@ -198,7 +202,7 @@ $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.stamp $(TOP_BUILD)/final.odb $(ECO_TILE_V
 	  ECO_IN=$(CURDIR)/$(TOP_BUILD)/final.odb ECO_OUT=$(CURDIR)/$(TOP_ECO_RESULTS)/6_1_fill.odb \
 	  ECO_SPEF=$(CURDIR)/$(TOP_ECO_RESULTS)/eco_in.spef \
 	  ECO_SDC=$(CURDIR)/constraints/rbd_grad_flow.sdc ECO_SETUP=$(CURDIR)/flow/rbd_grad/route_setup.tcl \
-	  ECO_HOLD_MARGIN=4)
+	  ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN))
 	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
 	$(call TOP_ECO_ORFS,do-6_report do-gds,FLOW_VARIANT=eco)
 	$(call top_timing,$(TOP_ECO_RESULTS)/6_final.odb,eco,$(ECO_TILE_VIEWS))
