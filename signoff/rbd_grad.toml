@@ -6,12 +6,13 @@ design = "design.json"
 patience = 3
 
 # The tile's views; CI points this at views of its placed tile. The layout
-# is the one after the last repair on the routed database (stage "eco");
-# -D stage=final judges the routed database before it.
+# is the one after the top's last repair (stage "eco"), with the routed tile
+# merged (tile_stage "final"); -D stage=final judges the routed top before
+# its repair.
 [vars]
 tile_views = "build/rnea_tile/views"
 stage = "eco"
-tile_stage = "eco"
+tile_stage = "final"
 
 # synth is the netlist before scan; odb and gds are the routed top with the
 # tile's layout merged in

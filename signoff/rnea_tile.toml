@@ -5,10 +5,10 @@ design = "designs/rnea_tile.json"
 # usual time.
 patience = 2
 
-# The layout is the one after the last repair on the routed database
-# (stage "eco"); -D stage=final judges the routed database before it.
+# The layout is the routed database (stage "final"); -D stage=eco judges the
+# one after the last repair.
 [vars]
-stage = "eco"
+stage = "final"
 
 # synth is the netlist before scan
 [files]
