@@ -33,8 +33,37 @@ set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set slews [sta::max_slew_violation_count]
 utl::info FLW 942 "eco: setup $setup ps, hold $hold ps, $slews pins over the slew limit"
+
+# Slew first by Vt: a driver of a pin over the limit becomes its SLVT twin,
+# which has the same footprint and pins, so no wire changes. Only what this
+# leaves over goes to the repair and the router below.
+if {$slews > 0} {
+    set limit [expr {[env_var_exists_and_non_empty ECO_SLEW_LIMIT] ? $::env(ECO_SLEW_LIMIT) : 320}]
+    set drivers [dict create]
+    foreach pin [get_pins -hierarchical *] {
+        if {[get_property $pin direction] ne "input"} continue
+        set slew [get_property $pin slew_max]
+        if {![string is double -strict $slew] || $slew <= $limit} continue
+        set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {[llength $driver] == 1} { dict set drivers [get_full_name [get_cells -of_objects $driver]] 1 }
+    }
+    set swapped 0
+    dict for {name _} $drivers {
+        set inst [[ord::get_db_block] findInst $name]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem]} continue
+        set twin [[ord::get_db] findMaster ${stem}SL]
+        if {$twin eq "NULL"} continue
+        $inst swapMaster $twin
+        incr swapped
+    }
+    set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    set slews [sta::max_slew_violation_count]
+    utl::info FLW 943 "eco: $swapped drivers swapped to SLVT; setup $setup ps, hold $hold ps, $slews pins over the slew limit"
+}
 if {$setup >= 0 && $hold >= 0 && $slews == 0} {
-    utl::info FLW 940 "eco: timing and slew already met, the database is kept as it is"
+    utl::info FLW 940 "eco: timing and slew met, no cell moved and no wire re-routed"
     write_db $::env(ECO_OUT)
     exit
 }
