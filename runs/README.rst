@@ -208,6 +208,47 @@ from back end 1 on).
      - n/a
      - n/a
 
+   * - rnea_tile back end 4 (`rnea_tile_backend_4.rst`_)
+     - clock tree and repair
+     - 30.6
+     - 0
+     - 10.0
+     - n/a
+     - n/a
+     - n/a
+   * - rnea_tile back end 4
+     - global route and repair
+     - 30.5
+     - 0
+     - 10.0
+     - 0
+     - n/a
+     - n/a
+   * - rnea_tile back end 4
+     - final, extracted (flow report)
+     - 27.1
+     - 0
+     - 7.6
+     - 0
+     - 0 router markers
+     - 5,719
+   * - rbd_grad back end 4 (`rbd_grad_backend_4.rst`_)
+     - clock tree and repair
+     - -57.4
+     - n/a
+     - 10.0
+     - n/a
+     - n/a
+     - n/a
+   * - rbd_grad back end 4
+     - global route and repair
+     - 10.2
+     - 0
+     - 10.0
+     - 0
+     - n/a
+     - n/a
+
 .. _trial_placement.rst: trial_placement.rst
 .. _rnea_tile_backend_1.rst: rnea_tile_backend_1.rst
 .. _rbd_grad_backend_1.rst: rbd_grad_backend_1.rst
@@ -215,6 +256,8 @@ from back end 1 on).
 .. _rbd_grad_backend_2.rst: rbd_grad_backend_2.rst
 .. _rnea_tile_backend_3.rst: rnea_tile_backend_3.rst
 .. _rbd_grad_backend_3.rst: rbd_grad_backend_3.rst
+.. _rnea_tile_backend_4.rst: rnea_tile_backend_4.rst
+.. _rbd_grad_backend_4.rst: rbd_grad_backend_4.rst
 
 The layout picture of the tile (``rnea_tile_layout.png``) is drawn by ``make
 tile-image`` from the GDS of the tile's last database (back end 3, eco);

@@ -1,0 +1,60 @@
+rbd_grad, fourth back end: memory clocks, shift constraints, early views
+=========================================================================
+
+The top was synthesized again (the differencer's packed banks changed after
+back end 3's synthesis) and built with 6 threads from commit ``53f8645``
+(clock changes from ``eb42872``), on early views of back end 4's globally
+routed tile (``make top-tile-views``). The changes answer back end 3's
+partial sign-off.
+
+Memory clocks
+-------------
+
+Back end 3 hung each SRAM's clock pin on the leaf net of its nearest
+ungated flop. A memory's 25 fF at the end of 14 to 40 um of wire slowed the
+leaf's edge (67.2 ps at TT at ``u_cordic/valid[20]``, against 60), and the
+balancing took that late memory as its tap's latest register, so the other
+flops of the leaf stayed early (``u_load_port/state[0]`` 59 ps before the
+port registers' mean, against 46.9). Extracted, on back end 3's database::
+
+   clkbuf_1_1__f_clock_tap6_clock_regs/Y   slew 23.7 ps
+   u_cordic/valid[14]$_SDFF_PP0_/CLK       slew 25.0 ps
+   u_cordic/valid[20]$_SDFF_PP0_/CLK       slew 67.2 ps   (on the branch to the memory)
+   u_link_mem/u_macro/clk                  slew 68.9 ps   (21 um north of the buffer)
+
+A first fix put a buffer at each memory's pin, behind the leaf buffer. The
+memories then came 40 ps after their flops (608 and 620 ps at the tree
+stage), and the tree stage stopped once on ``EST-0104`` because the buffers
+were inserted before the parasitics were estimated. Now each memory has a
+buffer of its own on the input net of its leaf, at the leaf's level of the
+tree, and the taps are balanced on their flops alone::
+
+   [INFO FLW-0964] clock: tile flops 525.3 to 575.4 ps at SS (tile tree 193.3 to 226.2)
+   [INFO FLW-0965] clock: clock_tap0 registers 517.9 to 581.1 ps, mean 564.7
+
+Shift constraints
+-----------------
+
+Back end 3 missed hold in shift by 245 ps on 4,848 SE pins: the shift
+constraints gave ``scan_en`` an early budget from the ring clock too, whose
+registers are clocked about 250 ps before the core's. Each clock's budget now
+reaches only its own domain's registers (two false paths through
+``scan_en`` between the clocks, which are asynchronous).
+
+Early views
+-----------
+
+The top is now built on views of the tile's globally routed database and
+repaired at its last stage on the routed tile's views, so that its back end
+runs beside the tile's detailed route. The abstract LEF is the same in both.
+The early views' output arcs still count the output load twice (27 to 30 ps
+too long, found after this top was placed), which makes hold on the tile's
+outputs look better than it is until the last repair.
+
+Tree and global route
+---------------------
+
+The tree stage ended at -57.4 ps of setup, on ``scan_en`` to a clock gate's
+test enable under the flow's 300 ps budget, which the global route's
+constraints set to 0. Global route: no overflow, setup +10.2 ps at the 5 ps
+margin, 4,235 hold buffers at the tree and 385 at global route.
