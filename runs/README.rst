@@ -260,8 +260,8 @@ from back end 1 on).
 .. _rbd_grad_backend_4.rst: rbd_grad_backend_4.rst
 
 The layout picture of the tile (``rnea_tile_layout.png``) is drawn by ``make
-tile-image`` from the GDS of the tile's last database (back end 3, eco);
-``rbd_grad_layout.png`` shows the top's globally routed placement of back
-end 1. ``signoff.csv`` holds the main figures of each level's last whole
-sign-off run, written by ``signoff run --record`` (back end 2 of both
-levels), which later runs compare against.
+tile-image`` from the GDS of the routed tile of back end 4 (stage final);
+``rbd_grad_layout.png`` shows the routed top of back end 3 with its tiles
+merged. ``signoff.csv`` holds the main figures of each level's last whole
+sign-off run, written by ``signoff run --record`` (the tile's back end 4,
+the top's back end 2), which later runs compare against.

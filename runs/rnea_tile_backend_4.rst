@@ -58,3 +58,42 @@ every corner, and failed only output hold: the views carry the late
 clock-to-output arc alone, which is 16 to 19 ps optimistic for hold at SS,
 11 to 13 at TT and 8 to 10 at FF. The top's last repair keeps 20 ps of hold
 for that reason.
+
+Route and the last repair
+-------------------------
+
+Detailed routing ended with no marker after 3 h 22 min (the last five
+markers took four extra passes). The flow's report of the routed tile from
+extracted parasitics::
+
+   func  slow  setup worst slack     27.1 ps
+   func  fast  hold  worst slack      7.6 ps
+
+The last repair then found 30 pins over its 310 ps slew limit, all at FF on
+one force-file net. Its repair buffered that net and routed 15 to 17 nets
+again, but the router re-routed the whole tile (track assignment of 182,552
+vertical wires, 13 GB, 198 markers at 30% of its first pass), as in back
+end 2, so it was stopped twice. Swapping the net's driver to its SLVT twin,
+which needs no wire, left 25 pins over 310 ps. The tile is therefore taken
+as routed (``TILE_LAST=final``).
+
+Whole sign-off
+--------------
+
+``signoff run signoff/rnea_tile.toml -j 6 --record`` on the routed database
+(stage ``final``), at commit ``9715329``::
+
+   PASS  lvs, equiv, rtl, crossings, slack (30 of 30), routing, drc, ir, power,
+         bench (8 of 8), coverage, gatesim (10 of 10), mutants, and 11 more
+   FAIL  clocks       slew/func/TT: 64.23 ps (at most 60), u_file/g_slot[1].g_entry[0].value[13]$_DFF_P_/CLK; 9 of 5868 pins over
+   OPEN  electrical   slew/func/FF: 22 pins over; worst u_file/_37661_/A1 0.3304 ns (at most 0.32)
+   figures: setup_slack_ns=0.027124 hold_slack_ns=0.007606 cell_area_um2=5687.4 power_mw=10.491
+
+DRC, LVS and routing now pass, so the lost patches were the whole cause of
+back end 3's misses there. The signal slew at SS now passes; the miss moved
+to FF on one net, which the flow's repair at the slow corner does not see.
+Back end 3's tile, with the same tree settings, had 51.7 ps of clock slew;
+the 64.2 ps here at one force-file entry's gated branch is not traced.
+
+Not done with this database: the Liberty check on its views and the own
+checks, which wait for the top.
