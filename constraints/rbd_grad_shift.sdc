@@ -35,12 +35,13 @@ set_input_delay {*}$core_outside -max 4000 [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 set_input_delay {*}$ring_outside -max 4000 -add_delay [get_ports scan_en]
 set_input_delay {*}$ring_outside -min 0 -add_delay [get_ports scan_en]
-# Each domain's budget counts from its own registers' clock, so the ring
-# clock's budget is cut from the core registers and the core clock's from the
-# ring registers. Left in, the ring budget, which counts from an arrival
-# about 250 ps earlier, reached the core registers' SE pins as a hold miss.
-set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
-set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+# Each domain's budget counts from its own registers' clock. Into the other
+# domain the clocks are asynchronous, so the budget keeps its setup bound of
+# the shift period and has no hold relation. Timed for hold, the ring budget,
+# which counts from an arrival about 250 ps earlier, reached the core
+# registers' SE pins as a 245 ps miss.
+set_false_path -hold -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
 
 # ports of the core domain, chains 0 to 17 among them
 set core_chains {}

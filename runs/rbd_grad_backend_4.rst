@@ -58,3 +58,19 @@ The tree stage ended at -57.4 ps of setup, on ``scan_en`` to a clock gate's
 test enable under the flow's 300 ps budget, which the global route's
 constraints set to 0. Global route: no overflow, setup +10.2 ps at the 5 ps
 margin, 4,235 hold buffers at the tree and 385 at global route.
+
+Shift constraints, second form
+------------------------------
+
+The first form cut ``scan_en``'s budget of one clock from the other clock's
+registers with whole false paths, and CI's early sign-off then failed
+``constrained``: the paths from ``scan_en`` into the other domain had no
+bound. A bound by ``set_max_delay`` would have to cover the 4 ns budget,
+above the specification's largest ``set_max_delay`` of one core period. The
+second form keeps those paths' setup check at the shift period and drops
+only their hold relation (``set_false_path -hold``), as for the other
+crossings; the early sign-off then passes ``constrained``, ``sdc`` and
+``exceptions``. Synthesis reads the functional constraints alone, so the
+shift constraints left the top's synthesis inputs at the same time, and the
+stage stamps of this build were written again for that list rather than
+synthesizing the same netlist again.

@@ -33,7 +33,8 @@ TILE_GDS ?= build/rnea_tile/$(TILE_LAST).gds
 TOP_BACKEND_ORFS = $(call TOP_ORFS,$(1),DESIGN_CONFIG=$(CURDIR)/$(TOP_BACKEND_CONFIG) \
   SCAN_CHAINS=$(CURDIR)/$(TOP_BUILD)/scan_chains.txt TILE_GDS=$(abspath $(TILE_GDS)) $(2))
 
-TOP_SYNTH_INPUTS := $(TOP_RTL) $(TOP_SDC) $(TOP_TILE_VIEWS) $(TOP_CONFIG) flow/common/orfs.mk
+# Synthesis reads the functional constraints alone.
+TOP_SYNTH_INPUTS := $(TOP_RTL) constraints/rbd_grad_func.sdc $(TOP_TILE_VIEWS) $(TOP_CONFIG) flow/common/orfs.mk
 TOP_FLOORPLAN_INPUTS := $(TOP_BUILD)/synth.stamp $(TOP_TILE_TIMING) flow/rbd_grad/geometry.tcl flow/rbd_grad/floorplan.tcl \
   flow/rbd_grad/pins.tcl flow/rbd_grad/macros.tcl flow/common/floorplan.tcl $(TOP_BACKEND_CONFIG) \
   constraints/rbd_grad_flow.sdc flow/common/scan.tcl flow/rbd_grad/scan_swap.tcl
