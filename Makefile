@@ -233,9 +233,9 @@ help::
 	@echo "  signoff          both levels to GDS, the sign-off command at each level, and the own checks"
 	@echo "  handoff          the hand-off views in build/handoff/"
 
-signoff: tile-views top-eco
+signoff: tile-views build/rbd_grad/$(TOP_LAST).odb
 	signoff run signoff/rnea_tile.toml -D stage=$(TILE_LAST) --out build/signoff/rnea_tile; tile=$$?; \
-	signoff run signoff/rbd_grad.toml -D tile_stage=$(TILE_LAST) --out build/signoff/rbd_grad; top=$$?; \
+	signoff run signoff/rbd_grad.toml -D stage=$(TOP_LAST) -D tile_stage=$(TILE_LAST) --out build/signoff/rbd_grad; top=$$?; \
 	$(MAKE) -k checks; checks=$$?; \
 	exit $$((tile | top | checks))
 

@@ -8,9 +8,8 @@ CHECKS_THREADS := 4
 TILE_SIGNOFF_DIR ?= build/signoff/rnea_tile
 TOP_SIGNOFF_DIR ?= build/signoff/rbd_grad
 
-# Databases of the flows, after the last repair unless TILE_LAST or TOP_LAST
+# Databases of the flows, the stages that TILE_LAST and TOP_LAST name
 # names the final stage
-TOP_LAST ?= eco
 CHECKS_TILE_DB ?= build/rnea_tile/$(TILE_LAST).odb
 CHECKS_TILE_SYNTH_DB ?= build/rnea_tile/synth.odb
 CHECKS_TOP_DB ?= build/rbd_grad/$(TOP_LAST).odb

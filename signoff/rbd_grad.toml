@@ -6,12 +6,11 @@ design = "design.json"
 patience = 3
 
 # The tile's views; CI points this at views of its placed tile. The layout
-# is the one after the top's last repair (stage "eco"), with the routed tile
-# merged (tile_stage "final"); -D stage=final judges the routed top before
-# its repair.
+# is the routed top (stage "final") with the routed tile merged (tile_stage
+# "final"); -D stage=eco judges the top after its last repair.
 [vars]
 tile_views = "build/rnea_tile/views"
-stage = "eco"
+stage = "final"
 tile_stage = "final"
 
 # synth is the netlist before scan; odb and gds are the routed top with the

@@ -235,6 +235,17 @@ $(TOP_BUILD)/place.png: $(TOP_BUILD)/place.odb flow/rbd_grad/image.py
 	openroad -no_splash -exit /dev/stdin <<< 'read_db $<; write_def $(TOP_BUILD)/place.def' > /dev/null
 	$(PYTHON_EXE) flow/rbd_grad/image.py $(TOP_BUILD)/place.def $@ --lef $(TOP_IMAGE_LEFS)
 
+# The database that sign-off, the own checks and the hand-off take: final,
+# or eco for the last repair. The last repair on the routed tile's views
+# found 4,197 endpoints under its 20 ps hold margin, and its router would
+# route the whole top again, so the routed top is taken as it is.
+TOP_LAST ?= final
+
+# picture of the routed top with the tiles merged, for the README
+.PHONY: top-layout-image
+top-layout-image: build/rbd_grad/$(TOP_LAST).gds flow/rnea_tile/image.py
+	$(PYTHON_EXE) flow/rnea_tile/image.py build/rbd_grad/$(TOP_LAST).gds runs/rbd_grad_layout.png
+
 # bump model for the [power] table of the top's sign-off configuration
 top-bumps: $(TOP_BUILD)/pdn.odb
 	@TOP_ODB=$< FLOW_TOP=flow/rbd_grad openroad -no_splash -exit flow/rbd_grad/bumps.tcl 2>&1 \
