@@ -9,7 +9,6 @@ TILE_SIGNOFF_DIR ?= build/signoff/rnea_tile
 TOP_SIGNOFF_DIR ?= build/signoff/rbd_grad
 
 # Databases of the flows, the stages that TILE_LAST and TOP_LAST name
-# names the final stage
 CHECKS_TILE_DB ?= build/rnea_tile/$(TILE_LAST).odb
 CHECKS_TILE_SYNTH_DB ?= build/rnea_tile/synth.odb
 CHECKS_TOP_DB ?= build/rbd_grad/$(TOP_LAST).odb
