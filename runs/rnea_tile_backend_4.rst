@@ -95,5 +95,15 @@ to FF on one net, which the flow's repair at the slow corner does not see.
 Back end 3's tile, with the same tree settings, had 51.7 ps of clock slew;
 the 64.2 ps here is at the far flops of one force-file entry's leaf, whose BUFx12f drives 18 flops with a 10.5 ps edge at its output, so the slope comes from the leaf's routed wire.
 
-Not done with this database: the Liberty check on its views and the own
-checks, which wait for the top.
+Own checks and the Liberty check
+--------------------------------
+
+``make -k checks-tile`` on this database and its sign-off run passes: clock
+tree (insertion 245.0 ps at SS, skew 38.4 ps against 80), flat timing at SS
+and FF, SLVT share 0.9%, and the scan shift of both chains (2,934 flops
+each). The Liberty check of its views (``scripts/liberty_check.py``, one
+corner a session)::
+
+   SS  output hold  tau_data[9]   89.3 ps flat, difference 20.6   FAIL: 26 of 180 ports
+   TT  output hold  tau_data[9]   57.5 ps flat, difference 13.4   FAIL: 26 of 180 ports
+   FF  PASS: 180 ports, worst differences (ps) input setup +0.0, input hold +0.0, output setup +0.0, output hold +9.8
