@@ -74,3 +74,36 @@ crossings; the early sign-off then passes ``constrained``, ``sdc`` and
 shift constraints left the top's synthesis inputs at the same time, and the
 stage stamps of this build were written again for that list rather than
 synthesizing the same netlist again.
+
+Route and sign-off
+------------------
+
+Detailed route: 0 markers after 2 h 50 min (8,661, 876, 511, then 5 for
+several passes). The flow's report of the routed top on the early views::
+
+   func  slow  setup worst slack     21.8 ps
+   func  fast  hold  worst slack     -2.5 ps
+   shift fast  hold  worst slack     -2.5 ps
+
+The last repair (``make top-eco``) read the routed tile's views: setup
+-0.4 ps, hold -1.0 ps, and 4,197 endpoints under its 20 ps hold margin. Its
+router would route the whole top again for that, as it does the tile's, so
+it was stopped, and the routed top is taken as it is (``TOP_LAST=final``).
+
+``signoff run signoff/rbd_grad.toml -D stage=final -j 5``, with the routed
+tile's views and GDS, from commit ``20bd99a`` (its pending rows those of
+back end 3)::
+
+   OPEN  slack     hold/func/FF: -0.001023 ns, u_feeder/bcast_jobs[48]$_SDFF_PP0_/QN to u_batch_sched/round_knot[1]$_SDFFE_PP0P_/SI; 1 of 11757 endpoints miss
+   OPEN  slack     hold/shift/FF: -0.001023 ns, the same endpoint; 1 of 16903 endpoints miss
+   OPEN  clocks    port_skew/func/SS/core_clk: 0.049814 ns (at most 0.046875), u_load_port/write_valid$_SDFF_PP0_/CLK at 0.4397, mean 0.4895; 1 of 285 port registers over
+   OPEN  clocks    slew/func/TT: 75.34 ps (at most 60), u_jac_mem0/g_write_stage.held_data[82]$_DFF_P_/CLK; 10 of 5036 pins over
+   PASS  electrical, equiv, lvs, ir (VDD 1.73%, VSS 2.11%), macros, bench 15 of 15,
+         coverage, crossings, constrained, sdc, exceptions, power, grid and more
+
+Against back end 3, shift hold went from -245.3 ps on 4,848 pins to
+-1.0 ps on one scan link, func hold from -8.9 ps on up to 74 endpoints to
+-1.0 ps on that same link, port skew from 59.1 ps on 2 registers to
+49.8 ps on one, and the clock slew at ``u_cordic/valid[20]`` is gone. A new
+clock-slew miss sits on the Jacobian memory's write-stage bank (75.3 ps),
+a gated bank added by the write stage.

@@ -11,14 +11,14 @@ on ASAP7 for 1.0667 GHz (937.5 ps).
 ![rbd_grad, routed with the tiles merged](runs/rbd_grad_layout.png)
 
 The picture is the routed 3-lane top with the routed tiles merged
-(`runs/rbd_grad_backend_3.rst`); `runs/rnea_tile_layout.png` shows the tile.
+(`runs/rbd_grad_backend_4.rst`); `runs/rnea_tile_layout.png` shows the tile.
 
 ## Status
 
 **Not signed off.** Neither level has a `SIGNOFF PASS` yet. Figures below
 come from the runs named in each row: the tile built from commit `53f8645` and signed off at `9715329`
-(`runs/rnea_tile_backend_4.rst`), the top's tree and global route from
-`eb42872` (`runs/rbd_grad_backend_4.rst`); sign-off figures from the runs
+(`runs/rnea_tile_backend_4.rst`), the top built from `eb42872` and signed off at `20bd99a`
+(`runs/rbd_grad_backend_4.rst`); sign-off figures from the runs
 named in `runs/README.rst`.
 
 - `rnea_tile` (3 lanes): routed with no router marker (3 h 22 min on 8
@@ -31,10 +31,16 @@ named in `runs/README.rst`.
   to route, so it was stopped, and a Vt swap of the driver alone was not
   enough.
 - `rbd_grad`: synthesized again, placed and routed on early views of the
-  tile's global route; its last repair takes the routed tile's views. The
-  tree stage puts the tile flops at 525 to 575 ps and the spine's registers
-  at 472 to 581 ps at SS (estimates). Its detailed route and sign-off were
-  still running at the time of this text.
+  tile's global route (0 router markers after 2 h 50 min on 6 threads) and
+  taken as routed (`TOP_LAST=final`), since its last repair on the routed
+  tile's views found 4,197 endpoints under its 20 ps hold margin and its
+  router would route the whole top again. A whole sign-off run of the routed
+  top with the routed tile's views and GDS (commit `20bd99a`) passes
+  electrical, equiv, LVS, IR (VDD 1.73%, VSS 2.11% against 2.5%), macros,
+  bench, coverage, crossings and the constraint checks. Open: hold -1.0 ps at
+  FF on one scan link, port skew 49.8 ps against 46.9 at one register, and
+  clock slew 75.3 ps at TT on the Jacobian write stage's bank (10 pins).
+  The remaining checks of that run are in `runs/rbd_grad_backend_4.rst`.
 - `signoff/pending` lists every open item with its figure and cause.
 
 ## Targets and results
@@ -45,20 +51,20 @@ named in `runs/README.rst`.
 | 32-knot horizon | at most 63,360 cycles | 61,758 | top bench `workload` |
 | results | bit-exact to the model | 8 tile and 15 top runs pass on RTL; the tile's 10 gate-level runs pass | signoff `bench`, `gatesim` |
 | recursion bound | at most 7 cycles | 6 on 29 marked loads, 7 on one | RTL assertion, schedule report |
-| setup at SS, 5% OCV, 28 ps | slack at least 0 | tile +27.1 ps; top not yet measured | tile sign-off run at `9715329` |
-| hold at SS and FF | slack at least 0 | tile +7.6 ps at FF; top not yet measured | tile sign-off run at `9715329` |
-| port skew | at most 46.9 ps | tile passes; top not yet measured | signoff `clocks` |
-| clock slew | at most 60 ps at TT | tile 64.2 ps at 9 pins (fails); top not yet measured | signoff `clocks` |
-| signal slew | at most 320 ps | tile 330.4 ps at FF on one net (fails), SS passes | signoff `electrical` |
+| setup at SS, 5% OCV, 28 ps | slack at least 0 | tile +27.1 ps; top meets (+21.8 ps in the flow's report) | sign-off runs at `9715329` and `20bd99a` |
+| hold at SS and FF | slack at least 0 | tile +7.6 ps at FF; top -1.0 ps at FF on one endpoint | sign-off runs at `9715329` and `20bd99a` |
+| port skew | at most 46.9 ps | tile passes; top 49.8 ps at SS on one register | signoff `clocks` |
+| clock slew | at most 60 ps at TT | tile 64.2 ps at 9 pins; top 75.3 ps at 10 pins | signoff `clocks` |
+| signal slew | at most 320 ps | tile 330.4 ps at FF on one net, SS passes; top passes | signoff `electrical` |
 | clock insertion | at most 595 ps | top tree-stage estimate 581 ps; own check not run | `runs/rbd_grad_backend_4.rst` |
 | clock skew, block | at most 100 ps | tree-stage estimate 109 ps (472 to 581 ps); own check not run | `runs/rbd_grad_backend_4.rst` |
-| tile utilization at RTL freeze | 58% | 57.9% of the core by synthesized cells; 65% after route | own check `check-channels` (back end 3) |
-| channels between tiles | at most 12 um | 11.664 um | own check `check-channels` (back end 3) |
+| tile utilization at RTL freeze | 58% | 57.9% of the core by synthesized cells; 65% after route | own check `check-channels` |
+| channels between tiles | at most 12 um | 11.664 um | own check `check-channels` |
 | coverage | tile and top bars | tile 99.0% lines, 97.5% branches; top 99.7%, 98.7% | signoff `coverage` |
 | mutants | at least 26 of 30 | tile 27, top 28 | signoff `mutants` |
-| SLVT share | at most 35% a level | tile 1.1% | own check `check-vt-tile` (back end 3) |
-| IR drop | 2.5% top, 0.5% tile | tile passes; top not yet measured | signoff `ir` |
-| DRC, LVS | clean | tile passes both; top not yet measured | signoff `drc`, `lvs` |
+| SLVT share | at most 35% a level | tile 0.9%, top 11.2% | own checks `check-vt-tile`, `check-vt-top` |
+| IR drop | 2.5% top, 0.5% tile | top VDD 1.73%, VSS 2.11%; tile passes | signoff `ir` |
+| DRC, LVS | clean | tile passes both; top LVS passes, DRC see the run record | signoff `drc`, `lvs` |
 
 ## Layout of the repository
 
