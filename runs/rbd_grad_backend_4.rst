@@ -107,3 +107,22 @@ Against back end 3, shift hold went from -245.3 ps on 4,848 pins to
 49.8 ps on one, and the clock slew at ``u_cordic/valid[20]`` is gone. A new
 clock-slew miss sits on the Jacobian memory's write-stage bank (75.3 ps),
 a gated bank added by the write stage.
+
+Own checks
+----------
+
+``make -k check-clock-top check-flat-top check-scan-top
+TOP_SIGNOFF_DIR=build/signoff/rbd_grad_final`` on that run's netlists and
+parasitics, with ``check-vt-top`` and ``check-channels``::
+
+   FAIL skew across the block: 115.8 ps, limit 100          (SS; spine 427.9 to 543.7 ps, tiles 473.2 to 535.1 ps)
+   PASS insertion 543.7 ps at SS (limit 595); TT skew 91.9 ps, FF 80.9 ps; every tile 38.4 ps (limit 80)
+   PASS flat timing at SS: 24 accumulate loops, worst setup 225.7 ps, worst hold 33.9 ps
+   FAIL flat timing at FF: design hold -1.4 ps (the scan link above); loops pass, hold 10.2 ps at least
+   PASS scan shift: 19 chains of rbd_grad
+   PASS SLVT share: 11.2% of 30641 cells of rbd_grad, limit 35%
+   PASS channels: widest 11.664 um of 6, limit 12 um; tile utilization at RTL freeze 57.9%
+
+The block's clock skew fell from 281.7 ps (6-lane build) to 115.8 ps. Its
+latest register is the Jacobian write stage's bank, the same bank that
+misses the clock slew, so the next tree stage should start there.
