@@ -56,8 +56,10 @@ named in `runs/README.rst`.
 | port skew | at most 46.9 ps | tile passes; top 49.8 ps at SS on one register | signoff `clocks` |
 | clock slew | at most 60 ps at TT | tile 64.2 ps at 9 pins; top 75.3 ps at 10 pins | signoff `clocks` |
 | signal slew | at most 320 ps | tile 330.4 ps at FF on one net, SS passes; top passes | signoff `electrical` |
-| clock insertion | at most 595 ps | top tree-stage estimate 581 ps; own check not run | `runs/rbd_grad_backend_4.rst` |
-| clock skew, block | at most 100 ps | tree-stage estimate 109 ps (472 to 581 ps); own check not run | `runs/rbd_grad_backend_4.rst` |
+| clock insertion | at most 595 ps | 543.7 ps at SS, extracted | own check `check-clock-top` |
+| clock skew, block and tile | at most 100 ps and 80 ps | block 115.8 ps at SS (fails), 91.9 TT, 80.9 FF; each tile 38.4 ps | own check `check-clock-top` |
+| flat timing, 24 accumulate loops | slack at least 0 at SS and FF | loops pass (setup 225.7 ps, hold 10.2 ps at least); design hold -1.4 ps at FF on one scan link | own check `check-flat-top` |
+| scan shift | every chain | 19 chains pass | own check `check-scan-top` |
 | tile utilization at RTL freeze | 58% | 57.9% of the core by synthesized cells; 65% after route | own check `check-channels` |
 | channels between tiles | at most 12 um | 11.664 um | own check `check-channels` |
 | coverage | tile and top bars | tile 99.0% lines, 97.5% branches; top 99.7%, 98.7% | signoff `coverage` |
