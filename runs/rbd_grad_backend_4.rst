@@ -126,3 +126,14 @@ parasitics, with ``check-vt-top`` and ``check-channels``::
 The block's clock skew fell from 281.7 ps (6-lane build) to 115.8 ps. Its
 latest register is the Jacobian write stage's bank, the same bank that
 misses the clock slew, so the next tree stage should start there.
+
+The same sign-off run, finished after the text above was first written::
+
+   FAIL  drc      rule/M6.W.3: 4 of 'M6 vertical width may not be an even integer multiple of its minimum width' at (41.18, 146.58), (40.97, 146.58), (201.29, 122.83) and 1 more
+   PASS  mutants  2 of 2 items passed
+   OPEN  levels   rnea_tile: build/signoff/rnea_tile/report.json says FAIL
+   FAIL  record   the recorded figures are back end 2's
+   SIGNOFF FAIL rbd_grad (not signed off): 25 passed; failed: drc, record; open: slack, clocks, levels
+
+The M6.W.3 markers lie near clock taps 0 and 5 and are most likely vertical
+M6 jogs of the clock trunk's double-width rule; not yet traced.

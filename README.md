@@ -40,7 +40,8 @@ named in `runs/README.rst`.
   bench, coverage, crossings and the constraint checks. Open: hold -1.0 ps at
   FF on one scan link, port skew 49.8 ps against 46.9 at one register, and
   clock slew 75.3 ps at TT on the Jacobian write stage's bank (10 pins).
-  The remaining checks of that run are in `runs/rbd_grad_backend_4.rst`.
+  DRC fails on 4 M6.W.3 markers near two clock taps, and mutants pass;
+  the run's verdict is `SIGNOFF FAIL` (25 checks pass).
 - `signoff/pending` lists every open item with its figure and cause.
 
 ## Targets and results
@@ -63,10 +64,10 @@ named in `runs/README.rst`.
 | tile utilization at RTL freeze | 58% | 57.9% of the core by synthesized cells; 65% after route | own check `check-channels` |
 | channels between tiles | at most 12 um | 11.664 um | own check `check-channels` |
 | coverage | tile and top bars | tile 99.0% lines, 97.5% branches; top 99.7%, 98.7% | signoff `coverage` |
-| mutants | at least 26 of 30 | tile 27, top 28 | signoff `mutants` |
+| mutants | at least 26 of 30 | tile 27, top passes | signoff `mutants` |
 | SLVT share | at most 35% a level | tile 0.9%, top 11.2% | own checks `check-vt-tile`, `check-vt-top` |
 | IR drop | 2.5% top, 0.5% tile | top VDD 1.73%, VSS 2.11%; tile passes | signoff `ir` |
-| DRC, LVS | clean | tile passes both; top LVS passes, DRC see the run record | signoff `drc`, `lvs` |
+| DRC, LVS | clean | tile passes both; top LVS passes, DRC 4 M6.W.3 markers | signoff `drc`, `lvs` |
 
 ## Layout of the repository
 
