@@ -11,3 +11,7 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 # (a chain link's SI pin among them) came out at 321 to 354 ps after
 # extraction, up to 18% over their estimate.
 set_max_transition 270 [current_design]
+
+# A force-file select net of 22 pins still came out at 330 ps at FF after
+# extraction with that aim, so repair also splits nets of more than 16 sinks.
+set_max_fanout 16 [current_design]

@@ -27,16 +27,18 @@ export SCAN_CHAINS ?= $(PROJECT_ROOT)/build/rbd_grad/scan_chains.txt
 export PRE_CTS_TCL = $(FLOW_TOP)/clock.tcl
 export POST_CTS_TCL = $(FLOW_TOP)/post_clock.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-# Small clusters keep the leaf slew under the specification's 60 ps at TT.
+# Small clusters keep the leaf slew under the specification's 60 ps at TT
+# (30 um clusters left 64 ps at the far flops of a routed tile leaf).
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
-  -sink_clustering_size 16 -sink_clustering_max_diameter 30 \
+  -sink_clustering_size 16 -sink_clustering_max_diameter 20 \
   -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx12f_ASAP7_75t_L
 
 # repair
-# Hold keeps 10 ps at each corner, and 50 ps more at the memory inputs
-# (clock.tcl), whose views are typical only.
+# Hold keeps 15 ps at each corner, and 50 ps more at the memory inputs
+# (clock.tcl), whose views are typical only. A 10 ps margin left one scan
+# link at -1.0 ps at FF after routing.
 export SETUP_SLACK_MARGIN = 5
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 15
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_TOP)/route_setup.tcl

@@ -51,6 +51,19 @@ proc clock_buffer {name point input {master BUFx16f_ASAP7_75t_L}} {
     return $output
 }
 
+# Stronger clock gates
+# The RTL instantiates ICGx1 (RVT). A gate that drove its bank's flops
+# directly gave them a 75 ps edge at TT, so every gate becomes an LVT ICGx2
+# in place, as in the tile.
+set swapped 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
+        $inst swapMaster [[ord::get_db] findMaster ICGx2_ASAP7_75t_L]
+        incr swapped
+    }
+}
+utl::info FLW 973 "clock: $swapped clock gates now ICGx2_ASAP7_75t_L"
+
 # memory clock pins
 # They join the register tree after it is built (post_clock.tcl), so the
 # builder puts no macro tree of its own ahead of the flops.
@@ -271,9 +284,12 @@ for {set tap 0} {$tap < $tap_count} {incr tap} {
     utl::info FLW 962 [format "clock: tap %d at (%.1f, %.1f) um on column %d, %d sinks" $tap $x $y $column [llength $group]]
 }
 
-# Double width and spacing on the trunk and the H-tree, which the builder
-# leaves alone.
-create_ndr -name clock_trunk -spacing {M5:M7 *2} -width {M5:M7 *2}
+# Triple width and double spacing on the trunk and the H-tree, which the
+# builder leaves alone. The kit's rules bar short M6 and M7 pieces whose
+# width is an even multiple of the minimum (M6.W.3), which double width
+# broke at four jogs near the taps. M5 keeps minimum width
+# (detail_route_setup.tcl).
+create_ndr -name clock_trunk -spacing {M5:M7 *2} -width {M5:M7 *3}
 foreach net [concat [list $clock_net] $trunk_nets $tree_nets] {
     assign_ndr -ndr clock_trunk -net [$net getName]
 }

@@ -2,8 +2,8 @@
 
 # M5 only takes rectangles, and the trunk's double width there left every
 # bend and via on it as a marker that the router could not remove (27 after
-# nine passes). The trunk keeps double width on M6 and M7 and double spacing
-# on all three.
+# nine passes). The trunk keeps triple width on M6 and M7 and double
+# spacing on all three.
 set rule [[ord::get_db_block] findNonDefaultRule clock_trunk]
 if {$rule eq "NULL"} {
     utl::error FLW 966 "no clock_trunk rule in the database"

@@ -201,6 +201,48 @@ dict for {tap spread} [tap_spreads] {
     utl::info FLW 965 [format "clock: %s registers %.1f to %.1f ps, mean %.1f" $tap [lindex $spread 0] [lindex $spread 2] [lindex $spread 1]]
 }
 
+# port registers
+# The specification holds the registers at the load and drain ports within
+# 5% of the period of their mean arrival. One on a leaf of its own came
+# 50 ps early in the last build, so each register more than 20 ps early
+# gets a chain at its clock pin.
+proc port_register_clocks {} {
+    set pins [concat \
+        [get_fanout -from [get_ports {load_valid load_data* drain_ready}] -endpoints_only -flat] \
+        [get_fanin -to [get_ports {load_ready drain_valid drain_data*}] -startpoints_only -flat]]
+    set clocks [dict create]
+    foreach pin $pins {
+        set cell [get_cells -quiet -of_objects $pin]
+        if {![llength $cell] || ![regexp {^(DFF|SDF|ASYNC_DFF)} [get_property $cell ref_name]]} continue
+        set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+        if {[llength $clock_pin]} { dict set clocks [get_full_name $clock_pin] $clock_pin }
+    }
+    return $clocks
+}
+set port_cells 0
+for {set pass 0} {$pass < 2} {incr pass} {
+    set arrivals [dict create]
+    dict for {name pin} [port_register_clocks] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {[string is double -strict $arrival]} { dict set arrivals $name $arrival }
+    }
+    lassign [clock_spread [dict values $arrivals]] first mean last
+    utl::info FLW 974 [format "clock: %d port registers %.1f to %.1f ps, mean %.1f" [dict size $arrivals] $first $last $mean]
+    dict for {name arrival} $arrivals {
+        set count [expr {min(round(($mean - $arrival) / $step), 4)}]
+        if {$mean - $arrival > 20 && $count > 0} {
+            incr port_cells [clock_delay_chain [list [get_pins $name]] $count $delay_cell]
+        }
+    }
+    estimate_parasitics -placement
+}
+set arrivals {}
+dict for {name pin} [port_register_clocks] {
+    lappend arrivals [get_property $pin arrival_max_rise]
+}
+lassign [clock_spread $arrivals] first mean last
+utl::info FLW 975 [format "clock: %d delay cells ahead of port registers, now %.1f to %.1f ps, mean %.1f" $port_cells $first $last $mean]
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose

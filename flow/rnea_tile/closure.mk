@@ -4,10 +4,11 @@
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/rnea_tile/clock.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/rnea_tile/post_clock.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-# Clusters of at most 16 sinks within 30 um keep the leaf slew under the
-# specification's 60 ps at TT (50 um clusters reached 62.7 ps).
+# Clusters of at most 16 sinks within 20 um keep the leaf slew under the
+# specification's 60 ps at TT: 50 um clusters reached 62.7 ps, and 30 um
+# ones 64.2 ps at the far flops of one routed leaf.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
-  -sink_clustering_size 16 -sink_clustering_max_diameter 30 \
+  -sink_clustering_size 16 -sink_clustering_max_diameter 20 \
   -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx12f_ASAP7_75t_L
 
 # repair
