@@ -284,13 +284,17 @@ for {set tap 0} {$tap < $tap_count} {incr tap} {
     utl::info FLW 962 [format "clock: tap %d at (%.1f, %.1f) um on column %d, %d sinks" $tap $x $y $column [llength $group]]
 }
 
-# Triple width and double spacing on the trunk and the H-tree, which the
-# builder leaves alone. The kit's rules bar short M6 and M7 pieces whose
-# width is an even multiple of the minimum (M6.W.3), which double width
-# broke at four jogs near the taps. M5 keeps minimum width
-# (detail_route_setup.tcl).
-create_ndr -name clock_trunk -spacing {M5:M7 *2} -width {M5:M7 *3}
+# Triple width on M6 and M7 and double spacing on M5 to M7 for the trunk
+# and the H-tree down to the column buffers, which the builder leaves alone.
+# The kit's rules bar short M6 and M7 pieces whose width is an even
+# multiple of the minimum (M6.W.3), which double width broke at four jogs
+# near the taps. M5 keeps minimum width. The column nets keep the default
+# rule: their tile pins are reached on M5 in gcells that the tiles' M6
+# blockage leaves without capacity, where the rule overflowed global
+# routing until the router dropped it, 30 iterations a net.
+create_ndr -name clock_trunk -spacing {M5:M7 *2} -width {M5 *1 M6:M7 *3}
 foreach net [concat [list $clock_net] $trunk_nets $tree_nets] {
+    if {[lsearch -exact $legs $net] >= 0} continue
     assign_ndr -ndr clock_trunk -net [$net getName]
 }
 
