@@ -248,6 +248,22 @@ from back end 1 on).
      - 0
      - n/a
      - n/a
+   * - rnea_tile back end 5 (`rnea_tile_backend_5.rst`_)
+     - global route and repair
+     - 30.0
+     - 0
+     - 10.0
+     - 0
+     - n/a
+     - n/a
+   * - rnea_tile back end 5
+     - final, extracted (flow report)
+     - 28.2
+     - 0
+     - 8.0
+     - 0
+     - 0 router markers
+     - 5,803
 
 .. _trial_placement.rst: trial_placement.rst
 .. _rnea_tile_backend_1.rst: rnea_tile_backend_1.rst
@@ -258,10 +274,11 @@ from back end 1 on).
 .. _rbd_grad_backend_3.rst: rbd_grad_backend_3.rst
 .. _rnea_tile_backend_4.rst: rnea_tile_backend_4.rst
 .. _rbd_grad_backend_4.rst: rbd_grad_backend_4.rst
+.. _rnea_tile_backend_5.rst: rnea_tile_backend_5.rst
 
 The layout picture of the tile (``rnea_tile_layout.png``) is drawn by ``make
-tile-image`` from the GDS of the routed tile of back end 4 (stage final);
+tile-image`` from the GDS of the routed tile of back end 5 (stage final);
 ``rbd_grad_layout.png`` shows the routed top of back end 3 with its tiles
 merged. ``signoff.csv`` holds the main figures of each level's last whole
-sign-off run, written by ``signoff run --record`` (the tile's back end 4,
+sign-off run, written by ``signoff run --record`` (the tile's back end 5,
 the top's back end 2), which later runs compare against.

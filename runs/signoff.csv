@@ -14,15 +14,15 @@ rbd_grad,setup_slack_ns,-0.030449
 rbd_grad,synth_cells,23234
 rbd_grad,timed_endpoints,27682
 rbd_grad,wire_length_um,330891
-rnea_tile,cell_area_um2,5687.35
+rnea_tile,cell_area_um2,5802.69
 rnea_tile,core_area_um2,8756.4
 rnea_tile,die_area_um2,9607.4
 rnea_tile,excepted_endpoints,0
 rnea_tile,exceptions,3
-rnea_tile,hold_slack_ns,0.007606
+rnea_tile,hold_slack_ns,0.007979
 rnea_tile,period_ns,0.9375
-rnea_tile,power_mw,10.491
-rnea_tile,setup_slack_ns,0.027124
+rnea_tile,power_mw,10.541
+rnea_tile,setup_slack_ns,0.028195
 rnea_tile,synth_cells,39514
 rnea_tile,timed_endpoints,29362
-rnea_tile,wire_length_um,224693
+rnea_tile,wire_length_um,230210

@@ -15,21 +15,17 @@ The picture is the routed 3-lane top with the routed tiles merged
 
 ## Status
 
-**Not signed off.** Neither level has a `SIGNOFF PASS` yet. Figures below
-come from the runs named in each row: the tile built from commit `53f8645` and signed off at `9715329`
-(`runs/rnea_tile_backend_4.rst`), the top built from `eb42872` and signed off at `20bd99a`
-(`runs/rbd_grad_backend_4.rst`); sign-off figures from the runs
-named in `runs/README.rst`.
+**`rnea_tile` is signed off; `rbd_grad` is not.** Figures below come from
+the runs named in each row: the tile built from commit `6e57df0` and signed
+off at `fa66eb0` (`runs/rnea_tile_backend_5.rst`), the top built from
+`eb42872` and signed off at `20bd99a` (`runs/rbd_grad_backend_4.rst`);
+sign-off figures from the runs named in `runs/README.rst`.
 
-- `rnea_tile` (3 lanes): routed with no router marker (3 h 22 min on 8
-  threads) and taken as routed (`TILE_LAST=final`). Flow report from
-  extracted parasitics: setup +27.1 ps at SS, hold +7.6 ps at FF. Its whole
-  sign-off run passes slack, clocks, DRC, LVS, routing and the rest except
-  electrical: one force-file net reaches 330.4 ps of slew at FF on 22 pins
-  against 320 (SS passes). The last repair (`make tile-eco`) would buffer
-  that net, but its router re-routes the whole tile whenever it has a change
-  to route, so it was stopped, and a Vt swap of the driver alone was not
-  enough.
+- `rnea_tile` (3 lanes): `SIGNOFF PASS` (26 checks pass, `--record`), and
+  every own check passes. Routed with no router marker (1 h 18 min on 8
+  threads) and taken as routed (`TILE_LAST=final`). Setup +28.2 ps at SS,
+  hold +8.0 ps at FF, clock slew 51.2 ps at TT, signal slew 234.4 ps at
+  most, IR drop 0.26% (VDD) and 0.25% (VSS).
 - `rbd_grad`: synthesized again, placed and routed on early views of the
   tile's global route (0 router markers after 2 h 50 min on 6 threads) and
   taken as routed (`TOP_LAST=final`), since its last repair on the routed
@@ -52,21 +48,21 @@ named in `runs/README.rst`.
 | 32-knot horizon | at most 63,360 cycles | 61,758 | top bench `workload` |
 | results | bit-exact to the model | 8 tile and 15 top runs pass on RTL; the tile's 10 gate-level runs pass | signoff `bench`, `gatesim` |
 | recursion bound | at most 7 cycles | 6 on 29 marked loads, 7 on one | RTL assertion, schedule report |
-| setup at SS, 5% OCV, 28 ps | slack at least 0 | tile +27.1 ps; top meets (+21.8 ps in the flow's report) | sign-off runs at `9715329` and `20bd99a` |
-| hold at SS and FF | slack at least 0 | tile +7.6 ps at FF; top -1.0 ps at FF on one endpoint | sign-off runs at `9715329` and `20bd99a` |
-| port skew | at most 46.9 ps | tile passes; top 49.8 ps at SS on one register | signoff `clocks` |
-| clock slew | at most 60 ps at TT | tile 64.2 ps at 9 pins; top 75.3 ps at 10 pins | signoff `clocks` |
-| signal slew | at most 320 ps | tile 330.4 ps at FF on one net, SS passes; top passes | signoff `electrical` |
+| setup at SS, 5% OCV, 28 ps | slack at least 0 | tile +28.2 ps; top meets (+21.8 ps in the flow's report) | sign-off runs at `fa66eb0` and `20bd99a` |
+| hold at SS and FF | slack at least 0 | tile +8.0 ps at FF; top -1.0 ps at FF on one endpoint | sign-off runs at `fa66eb0` and `20bd99a` |
+| port skew | at most 46.9 ps | tile 18.5 ps; top 49.8 ps at SS on one register | signoff `clocks` |
+| clock slew | at most 60 ps at TT | tile 51.2 ps; top 75.3 ps at 10 pins | signoff `clocks` |
+| signal slew | at most 320 ps | tile 234.4 ps; top passes | signoff `electrical` |
 | clock insertion | at most 595 ps | 543.7 ps at SS, extracted | own check `check-clock-top` |
-| clock skew, block and tile | at most 100 ps and 80 ps | block 115.8 ps at SS (fails), 91.9 TT, 80.9 FF; each tile 38.4 ps | own check `check-clock-top` |
+| clock skew, block and tile | at most 100 ps and 80 ps | block 115.8 ps at SS (fails), 91.9 TT, 80.9 FF; tile 35.2 ps at SS | own checks `check-clock-top`, `check-clock-tile` |
 | flat timing, 24 accumulate loops | slack at least 0 at SS and FF | loops pass (setup 225.7 ps, hold 10.2 ps at least); design hold -1.4 ps at FF on one scan link | own check `check-flat-top` |
 | scan shift | every chain | 19 chains pass | own check `check-scan-top` |
 | tile utilization at RTL freeze | 58% | 57.9% of the core by synthesized cells; 65% after route | own check `check-channels` |
 | channels between tiles | at most 12 um | 11.664 um | own check `check-channels` |
 | coverage | tile and top bars | tile 99.0% lines, 97.5% branches; top 99.7%, 98.7% | signoff `coverage` |
 | mutants | at least 26 of 30 | tile 27, top passes | signoff `mutants` |
-| SLVT share | at most 35% a level | tile 0.9%, top 11.2% | own checks `check-vt-tile`, `check-vt-top` |
-| IR drop | 2.5% top, 0.5% tile | top VDD 1.73%, VSS 2.11%; tile passes | signoff `ir` |
+| SLVT share | at most 35% a level | tile 1.1%, top 11.2% | own checks `check-vt-tile`, `check-vt-top` |
+| IR drop | 2.5% top, 0.5% tile | top VDD 1.73%, VSS 2.11%; tile 0.26%, 0.25% | signoff `ir` |
 | DRC, LVS | clean | tile passes both; top LVS passes, DRC 4 M6.W.3 markers | signoff `drc`, `lvs` |
 
 ## Layout of the repository
