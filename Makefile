@@ -59,9 +59,8 @@ TILE_ROUTE_INPUTS := $(TILE_BUILD)/grt.stamp
 TILE_FINAL_INPUTS := $(TILE_BUILD)/route.stamp flow/rnea_tile/final_report.tcl
 TILE_ECO_INPUTS := $(TILE_BUILD)/final.stamp flow/common/eco.tcl flow/common/extract.tcl
 # The database that the views, the picture, the top and sign-off take:
-# final, or eco for the last repair on the routed tile. The tile's last
-# repair re-routes the whole tile once it has any change to route (seen
-# twice, cause not found), so the routed tile is taken as it is.
+# final, or eco for the last repair on the routed tile. The routed tile
+# meets every limit, so it is taken as it is.
 TILE_LAST ?= final
 TILE_VIEWS_INPUTS := $(TILE_BUILD)/$(TILE_LAST).stamp flow/rnea_tile/views.tcl
 

@@ -68,11 +68,22 @@ if {$setup >= 0 && $hold >= 0 && $slews == 0} {
     exit
 }
 
-# where every cell stands before the repair
+# where every cell stands, and what every net connects, before the repair
 set block [ord::get_db_block]
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    return [lsort $pins]
+}
 set before [dict create]
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+    dict set before [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+    if {![$net isSpecial]} { dict set pins_before [$net getName] [net_pins $net] }
 }
 
 remove_fillers
@@ -84,15 +95,32 @@ repair_timing -setup -hold -setup_margin 0 -hold_margin $::env(ECO_HOLD_MARGIN) 
 detailed_placement
 check_placement -verbose
 
-# Nets whose pins were added, moved or resized lose their wires and are
-# routed again.
+# Nets whose cells were added, moved or resized lose their wires and are
+# routed again. A Vt twin in place keeps them, since it has the same
+# footprint, pins and obstructions.
 set touched [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+    set now [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+    if {[dict exists $before $name]} {
+        set was [dict get $before $name]
+        if {$now eq $was} continue
+        if {[lrange $now 0 1] eq [lrange $was 0 1] && [regsub {_ASAP7_75t_(R|L|SL)$} [lindex $now 2] {}]
+            eq [regsub {_ASAP7_75t_(R|L|SL)$} [lindex $was 2] {}]} continue
+    }
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+    }
+}
+
+# Pin swaps and removed buffers change a net's pins with no cell moved, and
+# would leave wires ending on the old pins.
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net isSpecial] || [dict exists $touched $name]} continue
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+        dict set touched $name $net
     }
 }
 dict for {name net} $touched {

@@ -236,9 +236,9 @@ $(TOP_BUILD)/place.png: $(TOP_BUILD)/place.odb flow/rbd_grad/image.py
 	$(PYTHON_EXE) flow/rbd_grad/image.py $(TOP_BUILD)/place.def $@ --lef $(TOP_IMAGE_LEFS)
 
 # The database that sign-off, the own checks and the hand-off take: final,
-# or eco for the last repair. The last repair on the routed tile's views
-# found 4,197 endpoints under its 20 ps hold margin, and its router would
-# route the whole top again, so the routed top is taken as it is.
+# or eco for the last repair. The last repair's router keeps every wire it
+# has no reason to touch, but it still visits the whole die twice (about
+# as long as the first two passes of the full route).
 TOP_LAST ?= final
 
 # picture of the routed top with the tiles merged, for the README
