@@ -45,11 +45,13 @@ if {$slews > 0} {
         set slew [get_property $pin slew_max]
         if {![string is double -strict $slew] || $slew <= $limit} continue
         set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-        if {[llength $driver] == 1} { dict set drivers [get_full_name [get_cells -of_objects $driver]] 1 }
+        if {[llength $driver] == 1} {
+            set cell [get_cells -of_objects $driver]
+            dict set drivers [get_full_name $cell] [sta::sta_to_db_inst $cell]
+        }
     }
     set swapped 0
-    dict for {name _} $drivers {
-        set inst [[ord::get_db_block] findInst $name]
+    dict for {name inst} $drivers {
         set master [[$inst getMaster] getName]
         if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem]} continue
         set twin [[ord::get_db] findMaster ${stem}SL]

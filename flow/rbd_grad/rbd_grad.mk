@@ -191,10 +191,11 @@ top-eco: $(TOP_BUILD)/eco.odb
 $(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/final.stamp $(ECO_TILE_VIEWS)/rnea_tile.lef FORCE
 	$(call stamp,$@,$(TOP_ECO_INPUTS),$(ECO_TILE_VIEWS))
 
-# The tile's views carry only the late clock-to-output arc, so they are 16 to
-# 19 ps optimistic for hold at SS on the tile's outputs (10 ps at FF). Once
-# the repair has work, it keeps 20 ps of hold.
-TOP_ECO_HOLD_MARGIN := 20
+# Once the repair has work, it keeps 5 ps of hold. A 20 ps margin, meant to
+# cover the tile views' optimistic output hold (up to 21 ps at SS), put
+# 4,197 endpoints under repair; the flat timing check times the tiles'
+# netlists instead.
+TOP_ECO_HOLD_MARGIN := 5
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.stamp $(TOP_BUILD)/final.odb $(ECO_TILE_VIEWS)/rnea_tile.lef
 	mkdir -p $(TOP_ECO_RESULTS)
 	$(call TOP_ECO_ORFS,run,RUN_SCRIPT=$(CURDIR)/flow/common/extract.tcl RUN_LOG_NAME_STEM=eco_extract \
