@@ -264,6 +264,30 @@ from back end 1 on).
      - 0
      - 0 router markers
      - 5,803
+   * - rbd_grad back end 5 (`rbd_grad_backend_5.rst`_)
+     - clock tree and repair
+     - 1.0
+     - n/a
+     - 15.0
+     - n/a
+     - n/a
+     - n/a
+   * - rbd_grad back end 5
+     - global route and repair
+     - 5.9
+     - 0
+     - 11.6
+     - 0
+     - n/a
+     - n/a
+   * - rbd_grad back end 5
+     - final, extracted (flow report)
+     - 16.3
+     - 0
+     - 5.2
+     - 0
+     - 0 router markers
+     - 4,639
 
 .. _trial_placement.rst: trial_placement.rst
 .. _rnea_tile_backend_1.rst: rnea_tile_backend_1.rst
@@ -275,10 +299,11 @@ from back end 1 on).
 .. _rnea_tile_backend_4.rst: rnea_tile_backend_4.rst
 .. _rbd_grad_backend_4.rst: rbd_grad_backend_4.rst
 .. _rnea_tile_backend_5.rst: rnea_tile_backend_5.rst
+.. _rbd_grad_backend_5.rst: rbd_grad_backend_5.rst
 
 The layout picture of the tile (``rnea_tile_layout.png``) is drawn by ``make
 tile-image`` from the GDS of the routed tile of back end 5 (stage final);
-``rbd_grad_layout.png`` shows the routed top of back end 3 with its tiles
-merged. ``signoff.csv`` holds the main figures of each level's last whole
+``rbd_grad_layout.png`` shows the routed top of back end 5 (stage final)
+with its tiles merged. ``signoff.csv`` holds the main figures of each level's last whole
 sign-off run, written by ``signoff run --record`` (the tile's back end 5,
-the top's back end 2), which later runs compare against.
+the top's back end 5), which later runs compare against.

@@ -1,0 +1,100 @@
+rbd_grad, fifth back end: gates, trunk rule, port registers
+==========================================================
+
+The top was built again from synthesis with 6 threads, from commit
+``6e57df0`` with the trunk rule of ``fa66eb0``, on early views of back end
+5's globally routed tile (``make top-tile-views``, now without the output
+load), and signed off with the signed-off tile's views and GDS. The changes
+answer the misses of back end 4's sign-off.
+
+Changes
+-------
+
+Clock gates
+   The RTL's gates are RVT ICGx1. The Jacobian write stage's gate drove its
+   bank's flops at 75.3 ps of clock slew at TT, so every gate becomes an LVT
+   ICGx2 before the tree is built, as in the tile (94 gates).
+
+Trunk rule
+   Double width on M6 left four M6.W.3 markers (an even multiple of the
+   minimum width on a short piece) near two taps. The trunk now has triple
+   width on M6 and M7 and minimum width on M5. On the first try the rule
+   also covered the column nets, whose tile pins are reached on M5 in
+   gcells that the tiles' M6 blockage leaves without capacity. Global
+   routing then overflowed there (``usage 200`` against ``capacity 0`` at
+   ``clock_column0_clock``) and dropped the rule from one net after each 30
+   iterations (``GRT-0273``), about 10 minutes a net. Without the rule on
+   the column nets, global routing has no overflow after 10 iterations.
+
+Port registers
+   After the taps are centred on the tiles' flops, each register at the
+   load and drain ports that is more than 20 ps before the mean gets delay
+   cells at its clock pin. A first version counted the clock gates of the
+   port banks as registers and delayed whole banks (port registers up to
+   599 ps against a mean of 566 ps); it now takes flops alone::
+
+      [INFO FLW-0974] clock: 282 port registers 495.7 to 563.4 ps, mean 546.1
+      [INFO FLW-0975] clock: 11 delay cells ahead of port registers, now 533.4 to 563.4 ps, mean 546.9
+
+Hold margin
+   15 ps instead of 10 in the flow, since back end 4 ended one scan link at
+   -1.0 ps at FF after routing.
+
+Flow
+----
+
+=========================  ============  ============
+stage                      back end 4    back end 5
+=========================  ============  ============
+tree: setup, hold          -57.4, +10.0  +1.0, +15.0
+global route               43 min        15 min
+global route overflow      0             0
+detailed route             2 h 50 min    1 h 29 min
+router markers             0             0 (8,399, 834, 550, 12, 3, 3, 0)
+final: setup SS, hold      +21.8, n/a    +16.3, +5.2 (flow report)
+cells                      n/a           32,813 (SLVT 10.3%)
+=========================  ============  ============
+
+Sign-off of the routed top
+--------------------------
+
+``signoff run signoff/rbd_grad.toml -D stage=final -D tile_stage=final -j 14
+--record`` at ``89bee68`` took 27 minutes. Every check passes except::
+
+   FAIL  electrical  slew/func/SS: 1 pins over; worst u_east_stage/data_out[156]$_DFF_P_/SI 0.338 ns (at most 0.32)
+
+and the pending rows of back end 4 with nothing under them (slack, port
+skew, clock slew, DRC, record), which were removed. Against back end 4:
+
+=====================  ===========================  ===========================
+item                   back end 4                   back end 5
+=====================  ===========================  ===========================
+hold at FF             -1.0 ps, one scan link       +5.2 ps
+setup at SS            passes                       +15.3 ps
+port skew at SS        49.8 ps                      24.0 ps
+clock slew at TT       75.3 ps, 10 pins over        57.5 ps
+DRC                    4 M6.W.3 markers             passes
+signal slew            passes                       338 ps at SS on one SI pin
+IR drop VDD, VSS       1.73%, 2.11%                 1.73%, 2.11%
+mutants                passes                       28 of 30
+=====================  ===========================  ===========================
+
+Own checks
+----------
+
+``make -k check-clock-top check-flat-top check-scan-top check-vt-top
+check-channels`` on that run's netlists and parasitics:
+
+- clock tree: insertion 552.6 ps at SS (limit 595), each tile's skew
+  35.2 ps; block skew 101.5 ps at SS against 100 (the spine's flops 451.1
+  to 538.7 ps, the tiles' 478.0 to 552.6 ps), 80.7 ps at TT and 75.4 ps at
+  FF. Back end 4 had 115.8 ps at SS.
+- flat timing: at SS every lane's accumulate loop and the design pass; at
+  FF the loops pass (hold 9.7 ps at least) and the design misses hold by
+  6.1 ps on one endpoint, ``scan_in[1]`` to the first flop of tile 0's
+  chain (``u_file/g_slot[1].g_entry[15].value[10]`` SI). Sign-off times the
+  same path on the tile's Liberty and passes it. The flat path shows a
+  slow edge at the tile's clock pin (52.3 ps through the tile's first
+  buffer at FF), which is the likely cause of the difference; not traced.
+- scan shift through all 19 chains, SLVT share 10.3%, channels 11.664 um
+  and utilization at freeze 57.9% pass.

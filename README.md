@@ -11,14 +11,14 @@ on ASAP7 for 1.0667 GHz (937.5 ps).
 ![rbd_grad, routed with the tiles merged](runs/rbd_grad_layout.png)
 
 The picture is the routed 3-lane top with the routed tiles merged
-(`runs/rbd_grad_backend_4.rst`); `runs/rnea_tile_layout.png` shows the tile.
+(`runs/rbd_grad_backend_5.rst`); `runs/rnea_tile_layout.png` shows the tile.
 
 ## Status
 
 **`rnea_tile` is signed off; `rbd_grad` is not.** Figures below come from
 the runs named in each row: the tile built from commit `6e57df0` and signed
 off at `fa66eb0` (`runs/rnea_tile_backend_5.rst`), the top built from
-`eb42872` and signed off at `20bd99a` (`runs/rbd_grad_backend_4.rst`);
+`fa66eb0` and signed off at `89bee68` (`runs/rbd_grad_backend_5.rst`);
 sign-off figures from the runs named in `runs/README.rst`.
 
 - `rnea_tile` (3 lanes): `SIGNOFF PASS` (26 checks pass, `--record`), and
@@ -26,18 +26,17 @@ sign-off figures from the runs named in `runs/README.rst`.
   threads) and taken as routed (`TILE_LAST=final`). Setup +28.2 ps at SS,
   hold +8.0 ps at FF, clock slew 51.2 ps at TT, signal slew 234.4 ps at
   most, IR drop 0.26% (VDD) and 0.25% (VSS).
-- `rbd_grad`: synthesized again, placed and routed on early views of the
-  tile's global route (0 router markers after 2 h 50 min on 6 threads) and
-  taken as routed (`TOP_LAST=final`), since its last repair on the routed
-  tile's views found 4,197 endpoints under its 20 ps hold margin and its
-  router would route the whole top again. A whole sign-off run of the routed
-  top with the routed tile's views and GDS (commit `20bd99a`) passes
-  electrical, equiv, LVS, IR (VDD 1.73%, VSS 2.11% against 2.5%), macros,
-  bench, coverage, crossings and the constraint checks. Open: hold -1.0 ps at
-  FF on one scan link, port skew 49.8 ps against 46.9 at one register, and
-  clock slew 75.3 ps at TT on the Jacobian write stage's bank (10 pins).
-  DRC fails on 4 M6.W.3 markers near two clock taps, and mutants pass;
-  the run's verdict is `SIGNOFF FAIL` (25 checks pass).
+- `rbd_grad`: built again from synthesis on early views of the tile's
+  global route (0 router markers after 1 h 29 min on 6 threads) and signed
+  off at `89bee68` on the signed-off tile's views and GDS (stage final,
+  `runs/rbd_grad_backend_5.rst`). Slack (setup +15.3 ps at SS, hold +5.2 ps
+  at FF), clocks (port skew 24.0 ps, clock slew 57.5 ps at TT), DRC, LVS,
+  IR (VDD 1.73%, VSS 2.11%), levels, mutants and the rest pass; electrical
+  fails on one scan link's SI pin at 338 ps of slew at SS (limit 320), so
+  the verdict is `SIGNOFF FAIL`. Own checks: insertion 552.6 ps, scan shift
+  of 19 chains, SLVT 10.3% and channels pass; block skew 101.5 ps at SS
+  (limit 100) and flat hold at FF (-6.1 ps from `scan_in[1]` into tile 0's
+  chain) fail.
 - `signoff/pending` lists every open item with its figure and cause.
 
 ## Targets and results
@@ -46,24 +45,24 @@ sign-off figures from the runs named in `runs/README.rst`.
 |---|---|---|---|
 | knot interval | at most 1,920 cycles (3 lanes) | 1,920 | top bench `workload` |
 | 32-knot horizon | at most 63,360 cycles | 61,758 | top bench `workload` |
-| results | bit-exact to the model | 8 tile and 15 top runs pass on RTL; the tile's 10 gate-level runs pass | signoff `bench`, `gatesim` |
+| results | bit-exact to the model | 8 tile and 15 top runs pass on RTL; the tile's 10 and the top's 22 gate-level runs pass | signoff `bench`, `gatesim` |
 | recursion bound | at most 7 cycles | 6 on 29 marked loads, 7 on one | RTL assertion, schedule report |
-| setup at SS, 5% OCV, 28 ps | slack at least 0 | tile +28.2 ps; top meets (+21.8 ps in the flow's report) | sign-off runs at `fa66eb0` and `20bd99a` |
-| hold at SS and FF | slack at least 0 | tile +8.0 ps at FF; top -1.0 ps at FF on one endpoint | sign-off runs at `fa66eb0` and `20bd99a` |
-| port skew | at most 46.9 ps | tile 18.5 ps; top 49.8 ps at SS on one register | signoff `clocks` |
-| clock slew | at most 60 ps at TT | tile 51.2 ps; top 75.3 ps at 10 pins | signoff `clocks` |
-| signal slew | at most 320 ps | tile 234.4 ps; top passes | signoff `electrical` |
-| clock insertion | at most 595 ps | 543.7 ps at SS, extracted | own check `check-clock-top` |
-| clock skew, block and tile | at most 100 ps and 80 ps | block 115.8 ps at SS (fails), 91.9 TT, 80.9 FF; tile 35.2 ps at SS | own checks `check-clock-top`, `check-clock-tile` |
-| flat timing, 24 accumulate loops | slack at least 0 at SS and FF | loops pass (setup 225.7 ps, hold 10.2 ps at least); design hold -1.4 ps at FF on one scan link | own check `check-flat-top` |
+| setup at SS, 5% OCV, 28 ps | slack at least 0 | tile +28.2 ps; top +15.3 ps | sign-off runs at `fa66eb0` and `89bee68` |
+| hold at SS and FF | slack at least 0 | tile +8.0 ps at FF; top +5.2 ps at FF | sign-off runs at `fa66eb0` and `89bee68` |
+| port skew | at most 46.9 ps | tile 18.5 ps; top 24.0 ps | signoff `clocks` |
+| clock slew | at most 60 ps at TT | tile 51.2 ps; top 57.5 ps | signoff `clocks` |
+| signal slew | at most 320 ps | tile 234.4 ps; top 338 ps at SS on one SI pin | signoff `electrical` |
+| clock insertion | at most 595 ps | 552.6 ps at SS, extracted | own check `check-clock-top` |
+| clock skew, block and tile | at most 100 ps and 80 ps | block 101.5 ps at SS (fails), 80.7 TT, 75.4 FF; tile 35.2 ps at SS | own checks `check-clock-top`, `check-clock-tile` |
+| flat timing, 24 accumulate loops | slack at least 0 at SS and FF | loops pass (setup 254.4 ps, hold 9.7 ps at least); design hold -6.1 ps at FF on one scan input | own check `check-flat-top` |
 | scan shift | every chain | 19 chains pass | own check `check-scan-top` |
 | tile utilization at RTL freeze | 58% | 57.9% of the core by synthesized cells; 65% after route | own check `check-channels` |
 | channels between tiles | at most 12 um | 11.664 um | own check `check-channels` |
 | coverage | tile and top bars | tile 99.0% lines, 97.5% branches; top 99.7%, 98.7% | signoff `coverage` |
-| mutants | at least 26 of 30 | tile 27, top passes | signoff `mutants` |
-| SLVT share | at most 35% a level | tile 1.1%, top 11.2% | own checks `check-vt-tile`, `check-vt-top` |
+| mutants | at least 26 of 30 | tile 27, top 28 | signoff `mutants` |
+| SLVT share | at most 35% a level | tile 1.1%, top 10.3% | own checks `check-vt-tile`, `check-vt-top` |
 | IR drop | 2.5% top, 0.5% tile | top VDD 1.73%, VSS 2.11%; tile 0.26%, 0.25% | signoff `ir` |
-| DRC, LVS | clean | tile passes both; top LVS passes, DRC 4 M6.W.3 markers | signoff `drc`, `lvs` |
+| DRC, LVS | clean | tile passes both; top passes both | signoff `drc`, `lvs` |
 
 ## Layout of the repository
 
