@@ -98,3 +98,29 @@ check-channels`` on that run's netlists and parasitics:
   buffer at FF), which is the likely cause of the difference; not traced.
 - scan shift through all 19 chains, SLVT share 10.3%, channels 11.664 um
   and utilization at freeze 57.9% pass.
+
+Last repair
+-----------
+
+``make top-eco`` on that database, with the repair's hold margin at 5 ps,
+timed the top on the signed-off tile's views and found::
+
+   [INFO FLW-0942] eco: setup 35.3 ps, hold 0.69 ps, 11 pins over the slew limit
+   [INFO FLW-0943] eco: 9 drivers swapped to SLVT; setup 35.3 ps, hold 0.69 ps, 4 pins over the slew limit
+   [INFO RSZ-0038] Inserted 3 buffers in 4 nets.
+   [INFO RSZ-0032] Inserted 3 hold buffers.
+   [INFO FLW-0941] eco: 12 nets routed again
+
+Detailed placement moved cells by 3.0 um in all (2.2 um at most). The
+router kept every other wire, as the probe had shown, but its first three
+passes, which route only the nets without wires, left 1,714 and then 1,599
+markers, and in the third pass it stopped::
+
+   [ERROR DRT-1231] Pin u_cordic/g_iteration\[5\].x_in\[10\]$_DFF_P_/SE does not have access point
+
+A cell moved by the legalizer most likely landed under wires of other nets,
+which the router keeps as they are, and lost every way into that pin; not
+traced. The repair needs either placement that moves no cell under existing
+wires or the wires over moved cells ripped as well. It was not run again in
+this session, so the top is taken at stage final (``TOP_LAST=final``) and
+its slew miss stays pending.

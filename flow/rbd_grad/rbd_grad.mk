@@ -239,7 +239,8 @@ $(TOP_BUILD)/place.png: $(TOP_BUILD)/place.odb flow/rbd_grad/image.py
 # The database that sign-off, the own checks and the hand-off take: final,
 # or eco for the last repair. The last repair's router keeps every wire it
 # has no reason to touch, but it still visits the whole die twice (about
-# as long as the first two passes of the full route).
+# as long as the first two passes of the full route), and on back end 5 it
+# stopped on a moved cell's pin with no access point (DRT-1231).
 TOP_LAST ?= final
 
 # picture of the routed top with the tiles merged, for the README
