@@ -33,7 +33,10 @@ sign-off figures from the runs named in `runs/README.rst`.
   at FF), clocks (port skew 24.0 ps, clock slew 57.5 ps at TT), DRC, LVS,
   IR (VDD 1.73%, VSS 2.11%), levels, mutants and the rest pass; electrical
   fails on one scan link's SI pin at 338 ps of slew at SS (limit 320), so
-  the verdict is `SIGNOFF FAIL`. Own checks: insertion 552.6 ps, scan shift
+  the verdict is `SIGNOFF FAIL`. The last repair (`make top-eco`) buffers
+  that pin, but its router stopped on a moved cell's pin with no access
+  point (DRT-1231), so the top is taken as routed (`TOP_LAST=final`). Own
+  checks: insertion 552.6 ps, scan shift
   of 19 chains, SLVT 10.3% and channels pass; block skew 101.5 ps at SS
   (limit 100) and flat hold at FF (-6.1 ps from `scan_in[1]` into tile 0's
   chain) fail.
