@@ -64,6 +64,38 @@ if {$slews > 0} {
     set slews [sta::max_slew_violation_count]
     utl::info FLW 943 "eco: $swapped drivers swapped to SLVT; setup $setup ps, hold $hold ps, $slews pins over the slew limit"
 }
+# Clock leaves that come early: a buffer whose flops on clock
+# ECO_CLOCK_NAME are clocked before ECO_CLOCK_FLOOR (ps, at the slow
+# corner, without the constraints' derates) becomes its RVT twin, which has the same footprint and pins. This narrows
+# the block's skew from below without any wire changing. Arrivals are read
+# under the derates and scaled back by the late clock derate (ECO_CLOCK_DERATE).
+if {[env_var_exists_and_non_empty ECO_CLOCK_FLOOR]} {
+    set derate [expr {[env_var_exists_and_non_empty ECO_CLOCK_DERATE] ? $::env(ECO_CLOCK_DERATE) : 1.0}]
+    set leaves [dict create]
+    foreach pin [all_registers -clock $::env(ECO_CLOCK_NAME) -clock_pins -edge_triggered] {
+        # flops only: a block's or a memory's clock pin sits higher in the tree
+        if {![regexp {^(S?DFF|SDF|ASYNC_DFF)} [get_property [$pin instance] ref_name]]} continue
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival] || $arrival / $derate >= $::env(ECO_CLOCK_FLOOR)} continue
+        set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {[llength $driver] != 1} continue
+        set cell [get_cells -of_objects $driver]
+        if {![string match "BUF*" [get_property $cell ref_name]]} continue
+        dict set leaves [get_full_name $cell] [sta::sta_to_db_inst $cell]
+    }
+    set delayed 0
+    dict for {name inst} $leaves {
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(.*_ASAP7_75t_)(L|SL)$} $master -> stem]} continue
+        $inst swapMaster [[ord::get_db] findMaster ${stem}R]
+        utl::info FLW 945 "eco: clock leaf $name ($master) to RVT"
+        incr delayed
+    }
+    set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    utl::info FLW 946 "eco: $delayed clock leaves below [set ::env(ECO_CLOCK_FLOOR)] ps to RVT; setup $setup ps, hold $hold ps"
+}
+
 if {$setup >= 0 && $hold >= 0 && $slews == 0} {
     utl::info FLW 940 "eco: timing and slew met, no cell moved and no wire re-routed"
     write_db $::env(ECO_OUT)
@@ -132,7 +164,28 @@ dict for {name net} $touched {
 utl::info FLW 941 "eco: [dict size $touched] nets routed again"
 
 global_route -end_incremental
+
+# With ECO_REROUTE_ALL, every signal and clock wire goes and the router
+# starts from the stored global routes, as the flow's own detailed route
+# does. On a top, the router that keeps untouched wires still visited the
+# whole die each pass, left markers that its passes did not remove, and
+# stopped on a pin with no access point (DRT-1231).
+if {[env_var_exists_and_non_empty ECO_REROUTE_ALL] && $::env(ECO_REROUTE_ALL)} {
+    set destroyed 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr destroyed
+        }
+    }
+    utl::info FLW 944 "eco: wires of all $destroyed routed nets removed, routed again from their global routes"
+}
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
+if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
+    lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
 detailed_route {*}$route_args
 
 # Rerouted long nets can break the antenna rules again.

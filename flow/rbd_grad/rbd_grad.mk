@@ -181,6 +181,7 @@ $(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.stamp $(TOP_BUILD)/route.odb $(TILE_G
 # variant of its own, which then writes the final database and GDS.
 ECO_TILE_VIEWS ?= build/rnea_tile/views
 TOP_ECO_INPUTS := $(TOP_BUILD)/final.stamp flow/common/eco.tcl flow/common/extract.tcl flow/rbd_grad/route_setup.tcl \
+  flow/rbd_grad/eco_setup.tcl \
   $(foreach view,rnea_tile.lef rnea_tile_SS.lib rnea_tile_FF.lib,$(ECO_TILE_VIEWS)/$(view)) $(TILE_GDS)
 TOP_ECO_RESULTS := $(TOP_BUILD)/orfs/results/asap7/rbd_grad/eco
 TOP_ECO_ORFS = $(call TOP_BACKEND_ORFS,$(1),TILE_VIEWS=$(abspath $(ECO_TILE_VIEWS)) $(2))
@@ -189,13 +190,24 @@ TOP_ECO_ORFS = $(call TOP_BACKEND_ORFS,$(1),TILE_VIEWS=$(abspath $(ECO_TILE_VIEW
 top-eco: $(TOP_BUILD)/eco.odb
 
 $(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/final.stamp $(ECO_TILE_VIEWS)/rnea_tile.lef FORCE
-	$(call stamp,$@,$(TOP_ECO_INPUTS),$(ECO_TILE_VIEWS))
+	$(call stamp,$@,$(TOP_ECO_INPUTS),$(ECO_TILE_VIEWS) $(TOP_ECO_SETTINGS))
 
 # Once the repair has work, it keeps 5 ps of hold. A 20 ps margin, meant to
 # cover the tile views' optimistic output hold (up to 21 ps at SS), put
 # 4,197 endpoints under repair; the flat timing check times the tiles'
 # netlists instead.
 TOP_ECO_HOLD_MARGIN := 5
+# Slew is repaired to 10 ps under the specification's 320 ps, since the
+# repair's extraction and sign-off's differ by a few ps.
+TOP_ECO_SLEW_LIMIT := 310
+# The block's skew limit is 100 ps at SS and the tiles' latest flops are
+# clocked at 552.6 ps (own clock check, back end 5), so spine leaves whose
+# core_clk flops are clocked before 456 ps go to RVT (about 5.5 ps later).
+TOP_ECO_CLOCK_FLOOR := 456
+# The router starts again from the global routes on the whole top: its
+# keep-the-wires mode stopped on DRT-1231 on back end 5 (see eco.tcl).
+TOP_ECO_SETTINGS := ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SLEW_LIMIT=$(TOP_ECO_SLEW_LIMIT) \
+  ECO_CLOCK_FLOOR=$(TOP_ECO_CLOCK_FLOOR) ECO_CLOCK_NAME=core_clk ECO_CLOCK_DERATE=1.05 ECO_REROUTE_ALL=1 $(TOP_ROUTE_SETTINGS)
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.stamp $(TOP_BUILD)/final.odb $(ECO_TILE_VIEWS)/rnea_tile.lef
 	mkdir -p $(TOP_ECO_RESULTS)
 	$(call TOP_ECO_ORFS,run,RUN_SCRIPT=$(CURDIR)/flow/common/extract.tcl RUN_LOG_NAME_STEM=eco_extract \
@@ -203,8 +215,8 @@ $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.stamp $(TOP_BUILD)/final.odb $(ECO_TILE_V
 	$(call TOP_ECO_ORFS,run,RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco \
 	  ECO_IN=$(CURDIR)/$(TOP_BUILD)/final.odb ECO_OUT=$(CURDIR)/$(TOP_ECO_RESULTS)/6_1_fill.odb \
 	  ECO_SPEF=$(CURDIR)/$(TOP_ECO_RESULTS)/eco_in.spef \
-	  ECO_SDC=$(CURDIR)/constraints/rbd_grad_flow.sdc ECO_SETUP=$(CURDIR)/flow/rbd_grad/route_setup.tcl \
-	  ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN))
+	  ECO_SDC=$(CURDIR)/constraints/rbd_grad_flow.sdc ECO_SETUP=$(CURDIR)/flow/rbd_grad/eco_setup.tcl \
+	  $(TOP_ECO_SETTINGS))
 	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
 	$(call TOP_ECO_ORFS,do-6_report do-gds,FLOW_VARIANT=eco)
 	$(call top_timing,$(TOP_ECO_RESULTS)/6_final.odb,eco,$(ECO_TILE_VIEWS))
