@@ -232,9 +232,11 @@ help::
 	@echo "  signoff          both levels to GDS, the sign-off command at each level, and the own checks"
 	@echo "  handoff          the hand-off views in build/handoff/"
 
+# SIGNOFF_ARGS passes more options to both runs, such as --record or -j.
+SIGNOFF_ARGS ?=
 signoff: tile-views build/rbd_grad/$(TOP_LAST).odb
-	signoff run signoff/rnea_tile.toml -D stage=$(TILE_LAST) --out build/signoff/rnea_tile; tile=$$?; \
-	signoff run signoff/rbd_grad.toml -D stage=$(TOP_LAST) -D tile_stage=$(TILE_LAST) --out build/signoff/rbd_grad; top=$$?; \
+	signoff run signoff/rnea_tile.toml -D stage=$(TILE_LAST) $(SIGNOFF_ARGS) --out build/signoff/rnea_tile; tile=$$?; \
+	signoff run signoff/rbd_grad.toml -D stage=$(TOP_LAST) -D tile_stage=$(TILE_LAST) $(SIGNOFF_ARGS) --out build/signoff/rbd_grad; top=$$?; \
 	$(MAKE) -k checks; checks=$$?; \
 	exit $$((tile | top | checks))
 

@@ -1,19 +1,19 @@
 name,figure,value
 rbd_grad,bench_horizon_cycles,61758
 rbd_grad,bench_knot_cycles,1920
-rbd_grad,cell_area_um2,4638.66
+rbd_grad,cell_area_um2,4639.31
 rbd_grad,core_area_um2,135454
 rbd_grad,die_area_um2,142312
 rbd_grad,excepted_endpoints,5667
 rbd_grad,exceptions,17
-rbd_grad,hold_slack_ns,0.005179
+rbd_grad,hold_slack_ns,0.006478
 rbd_grad,max_delays_ns,0.9375
 rbd_grad,period_ns,0.9375
-rbd_grad,power_mw,140.387
-rbd_grad,setup_slack_ns,0.015311
+rbd_grad,power_mw,140.384
+rbd_grad,setup_slack_ns,0.014764
 rbd_grad,synth_cells,23758
 rbd_grad,timed_endpoints,29121
-rbd_grad,wire_length_um,322740
+rbd_grad,wire_length_um,322708
 rnea_tile,cell_area_um2,5802.69
 rnea_tile,core_area_um2,8756.4
 rnea_tile,die_area_um2,9607.4

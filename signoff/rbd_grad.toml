@@ -6,11 +6,11 @@ design = "design.json"
 patience = 3
 
 # The tile's views; CI points this at views of its placed tile. The layout
-# is the routed top (stage "final") with the routed tile merged (tile_stage
-# "final"); -D stage=eco judges the top after its last repair.
+# is the routed top after its last repair (stage "eco") with the routed tile
+# merged (tile_stage "final"); -D stage=final judges the top as first routed.
 [vars]
 tile_views = "build/rnea_tile/views"
-stage = "final"
+stage = "eco"
 tile_stage = "final"
 
 # synth is the netlist before scan; odb and gds are the routed top with the

@@ -249,11 +249,10 @@ $(TOP_BUILD)/place.png: $(TOP_BUILD)/place.odb flow/rbd_grad/image.py
 	$(PYTHON_EXE) flow/rbd_grad/image.py $(TOP_BUILD)/place.def $@ --lef $(TOP_IMAGE_LEFS)
 
 # The database that sign-off, the own checks and the hand-off take: final,
-# or eco for the last repair. The last repair's router keeps every wire it
-# has no reason to touch, but it still visits the whole die twice (about
-# as long as the first two passes of the full route), and on back end 5 it
-# stopped on a moved cell's pin with no access point (DRT-1231).
-TOP_LAST ?= final
+# or eco for the last repair. Since back end 5 the last repair routes the
+# whole top again from its global routes (1 h 20 min on 6 threads, 0
+# markers): its keep-the-wires router had stopped on DRT-1231.
+TOP_LAST ?= eco
 
 # picture of the routed top with the tiles merged, for the README
 .PHONY: top-layout-image
