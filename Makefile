@@ -248,6 +248,13 @@ handoff:
 	cp build/rbd_grad/$(TOP_LAST).gds build/signoff/rbd_grad/layout/final.v $(HANDOFF)/rbd_grad/
 	cp build/signoff/rbd_grad/parasitics/*.spef constraints/rbd_grad_func.sdc constraints/rbd_grad_shift.sdc $(HANDOFF)/rbd_grad/
 	cp -r build/signoff/rbd_grad/timing $(HANDOFF)/rbd_grad/timing
+	@# flat timing across the hierarchy at SS and FF, every lane's accumulate
+	@# loop, from the own check on the sign-off run (make checks)
+	mkdir -p $(HANDOFF)/rbd_grad/flat_timing
+	for corner in SS FF; do \
+	  cp $(CHECKS_WORK)/timing_rbd_grad/timing_$$corner.log $(CHECKS_WORK)/timing_rbd_grad/paths_$$corner.rpt \
+	    $(HANDOFF)/rbd_grad/flat_timing/ || exit 1; \
+	done
 	ABSTRACT_DB=build/rbd_grad/$(TOP_LAST).odb ABSTRACT_LEF=$(HANDOFF)/rbd_grad/rbd_grad.lef \
 	  openroad -no_splash -exit flow/common/abstract.tcl
 	cp $(TILE_BUILD)/views/rnea_tile.lef $(TILE_BUILD)/views/rnea_tile_SS.lib $(TILE_BUILD)/views/rnea_tile_TT.lib \

@@ -27,12 +27,16 @@ The specification allows at most 595 ps of insertion at SS from the corner
 pin to any flop, with at most 100 ps of skew across the block and 80 ps inside
 a tile. Its clock budget plans every flop at 450 to 550 ps at SS: the tile
 pins at 200 to 250 ps and the tile's own tree at 250 to 300 ps, with the
-spine's registers aligned to the tiles. These are planning estimates, and
-the flow's figures at the tree stage are estimates as well, since they time
-every clock wire as M5. The extracted insertion of the 3-lane block is to be
-measured by the sign-off run. Until then the SoC's tree should balance the
-block's ``core_clk`` pin against the memory side with about 500 ps of
-insertion inside the block, and take 595 ps as the latest case.
+spine's registers aligned to the tiles. Measured on the signed-off block
+with extracted parasitics (the own clock check, from the pin behind a
+``BUFx4_ASAP7_75t_R`` driver, without derates), its flops are clocked at
+455.5 to 551.6 ps at SS (96.1 ps of skew), 427.0 ps at most at TT and
+363.4 ps at most at FF; each tile's flops spread by 35.2 ps. In sign-off's
+timing (with the constraints' derates) the core port registers are clocked
+at 497.1 ps on average at SS, with 23.0 ps of port skew, and every port
+budget counts from that mean. The SoC's tree should balance the
+block's ``core_clk`` pin against the memory side for about 500 ps of
+insertion inside the block at SS, and take 551.6 ps as the latest case.
 
 ``ring_clk`` (100 MHz) enters on the south edge, in the channel between the
 first two south tiles, and is asynchronous to ``core_clk``. In scan shift both

@@ -288,6 +288,14 @@ from back end 1 on).
      - 0
      - 0 router markers
      - 4,639
+   * - rbd_grad back end 5, last repair, second attempt
+     - route again from the global routes, final (flow report)
+     - 16.6
+     - 0
+     - 6.5
+     - 0
+     - 0 router markers
+     - 4,639
 
 .. _trial_placement.rst: trial_placement.rst
 .. _rnea_tile_backend_1.rst: rnea_tile_backend_1.rst
@@ -303,7 +311,7 @@ from back end 1 on).
 
 The layout picture of the tile (``rnea_tile_layout.png``) is drawn by ``make
 tile-image`` from the GDS of the routed tile of back end 5 (stage final);
-``rbd_grad_layout.png`` shows the routed top of back end 5 (stage final)
-with its tiles merged. ``signoff.csv`` holds the main figures of each level's last whole
+``rbd_grad_layout.png`` shows the routed top of back end 5 after its last
+repair (stage eco) with its tiles merged. ``signoff.csv`` holds the main figures of each level's last whole
 sign-off run, written by ``signoff run --record`` (the tile's back end 5,
 the top's back end 5), which later runs compare against.

@@ -1,5 +1,5 @@
-rbd_grad, fifth back end: gates, trunk rule, port registers
-==========================================================
+rbd_grad, fifth back end: gates, trunk rule, port registers, last repair
+========================================================================
 
 The top was built again from synthesis with 6 threads, from commit
 ``6e57df0`` with the trunk rule of ``fa66eb0``, on early views of back end
@@ -99,8 +99,8 @@ check-channels`` on that run's netlists and parasitics:
 - scan shift through all 19 chains, SLVT share 10.3%, channels 11.664 um
   and utilization at freeze 57.9% pass.
 
-Last repair
------------
+Last repair, first attempt
+--------------------------
 
 ``make top-eco`` on that database, with the repair's hold margin at 5 ps,
 timed the top on the signed-off tile's views and found::
@@ -122,5 +122,77 @@ A cell moved by the legalizer most likely landed under wires of other nets,
 which the router keeps as they are, and lost every way into that pin; not
 traced. The repair needs either placement that moves no cell under existing
 wires or the wires over moved cells ripped as well. It was not run again in
-this session, so the top is taken at stage final (``TOP_LAST=final``) and
-its slew miss stays pending.
+that session, so the top was taken at stage final and its slew miss stayed
+pending.
+
+Last repair, second attempt
+---------------------------
+
+``make top-eco`` at ``3655df9``, on the same routed database, with three
+changes and the router started afresh:
+
+- Clock floor: every buffer that drives ``core_clk`` flops clocked before
+  456 ps at SS (arrival without the derates; the tiles' latest flop is at
+  552.6 ps and the block's skew limit is 100 ps) becomes its RVT twin, with
+  the same footprint and pins. A probe on the routed database had measured
+  5.5 to 5.8 ps more delay through such a BUFx12f.
+- Tile inputs: a tile's Liberty hold check holds its internal clock path
+  undivided, so the top's late derate never reaches it. The repair keeps
+  25 ps of hold uncertainty at the tiles' clock pins (the clock's 10 ps and
+  15 for about 5% of the tile's 255 ps of insertion at SS); a probe found
+  two tile inputs within that margin, ``scan_in[1]`` of tile 0 the worst.
+- Slew is repaired to 310 ps, 10 ps under the limit.
+- The router starts from the stored global routes on the whole top, all
+  33,231 routed nets' wires removed, as the flow's own route does.
+
+It found and did::
+
+   [INFO FLW-0942] eco: setup 35.3 ps, hold -14.31 ps, 13 pins over the slew limit
+   [INFO FLW-0943] eco: 11 drivers swapped to SLVT; setup 35.3 ps, hold -14.31 ps, 7 pins over the slew limit
+   [INFO FLW-0946] eco: 4 clock leaves below 456 ps to RVT; setup 28.88 ps, hold -12.73 ps
+   [INFO RSZ-0038] Inserted 4 buffers in 6 nets.
+   [INFO RSZ-0032] Inserted 5 hold buffers.
+   [INFO FLW-0941] eco: 17 nets routed again
+   [INFO FLW-0944] eco: wires of all 33231 routed nets removed, routed again from their global routes
+
+The first run of this attempt also sent the ring clock's leaves to RVT,
+since it read every clock; it was stopped before routing, and the floor now
+reads ``core_clk`` alone. Detailed placement moved cells by 6.2 um in all
+(3.0 um at most). The router took 1 h 20 min on 6 threads, with markers
+8,584, 916, 490, 17, 2, 2 and 0 (the flow's own route: 8,399, 834, 550,
+12, 3, 3, 0), and no antenna violation. The flow's final report: setup
++16.6 ps at SS, hold +6.5 ps at FF, no TNS in either mode.
+
+Whole sign-off (``signoff run signoff/rbd_grad.toml -D stage=eco -D
+tile_stage=final -j 14 --record``, 25 minutes) passed every check; its one
+failure was the pending slew row with nothing left under it, which was then
+removed:
+
+=====================  ===========================  ===========================
+item                   stage final                  stage eco
+=====================  ===========================  ===========================
+setup at SS            +15.3 ps                     +14.8 ps (load_valid to the
+                                                    load port's word gate)
+hold at FF             +5.2 ps                      +6.5 ps
+signal slew at SS      338 ps on one SI pin         307.6 ps (limit 320)
+port skew at SS        24.0 ps                      23.0 ps
+clock slew at TT       57.5 ps                      56.2 ps
+IR drop VDD, VSS       1.73%, 2.11%                 1.73%, 2.11%
+DRC, LVS               pass                         pass
+=====================  ===========================  ===========================
+
+Own checks on that run's netlists and parasitics (``make -k TOP_LAST=eco
+check-clock-top check-flat-top check-scan-top check-vt-top
+check-channels``), all pass:
+
+- clock tree: insertion 551.6 ps at SS; block skew 96.1 ps at SS (the
+  spine's flops 455.5 to 537.2 ps, earliest ``u_drain_port/read_pending``),
+  78.5 ps at TT, 74.6 ps at FF; each tile's skew 35.2 ps.
+- flat timing: at SS setup +19.4 ps and hold +13.9 ps, every accumulate
+  loop passes (setup 254.4 ps, hold 33.3 ps at least); at FF hold +5.4 ps
+  (``scan_in[1]`` into tile 0 now +5.9 ps, from -6.1), loops' hold 9.7 ps
+  at least.
+- scan shift through all 19 chains, SLVT share 10.4% of 32,850 cells,
+  channels 11.664 um, utilization at freeze 57.9%.
+
+The top is taken at this stage from here on (``TOP_LAST=eco``).

@@ -10,37 +10,37 @@ on ASAP7 for 1.0667 GHz (937.5 ps).
 
 ![rbd_grad, routed with the tiles merged](runs/rbd_grad_layout.png)
 
-The picture is the routed 3-lane top with the routed tiles merged
-(`runs/rbd_grad_backend_5.rst`); `runs/rnea_tile_layout.png` shows the tile.
+The picture is the routed 3-lane top after its last repair, with the routed
+tiles merged (`runs/rbd_grad_backend_5.rst`); `runs/rnea_tile_layout.png`
+shows the tile.
 
 ## Status
 
-**`rnea_tile` is signed off; `rbd_grad` is not.** Figures below come from
-the runs named in each row: the tile built from commit `6e57df0` and signed
-off at `fa66eb0` (`runs/rnea_tile_backend_5.rst`), the top built from
-`fa66eb0` and signed off at `89bee68` (`runs/rbd_grad_backend_5.rst`);
-sign-off figures from the runs named in `runs/README.rst`.
+**Both levels are signed off: `SIGNOFF PASS` for `rnea_tile` and for
+`rbd_grad`, and every own check passes,** in the release run: `make
+signoff SIGNOFF_ARGS="-j 14 --record"` at `fb19959` (`runs/release_1.0.rst`).
+The tile was built from commit `6e57df0` (`runs/rnea_tile_backend_5.rst`);
+the top was built from `fa66eb0` and repaired at `3655df9`
+(`runs/rbd_grad_backend_5.rst`). The release run's recorded figures equal
+those of the runs at `fa66eb0` and `3655df9` named in the table below
+(`runs/signoff.csv` was rewritten unchanged).
 
-- `rnea_tile` (3 lanes): `SIGNOFF PASS` (26 checks pass, `--record`), and
-  every own check passes. Routed with no router marker (1 h 18 min on 8
-  threads) and taken as routed (`TILE_LAST=final`). Setup +28.2 ps at SS,
-  hold +8.0 ps at FF, clock slew 51.2 ps at TT, signal slew 234.4 ps at
-  most, IR drop 0.26% (VDD) and 0.25% (VSS).
-- `rbd_grad`: built again from synthesis on early views of the tile's
-  global route (0 router markers after 1 h 29 min on 6 threads) and signed
-  off at `89bee68` on the signed-off tile's views and GDS (stage final,
-  `runs/rbd_grad_backend_5.rst`). Slack (setup +15.3 ps at SS, hold +5.2 ps
-  at FF), clocks (port skew 24.0 ps, clock slew 57.5 ps at TT), DRC, LVS,
-  IR (VDD 1.73%, VSS 2.11%), levels, mutants and the rest pass; electrical
-  fails on one scan link's SI pin at 338 ps of slew at SS (limit 320), so
-  the verdict is `SIGNOFF FAIL`. The last repair (`make top-eco`) buffers
-  that pin, but its router stopped on a moved cell's pin with no access
-  point (DRT-1231), so the top is taken as routed (`TOP_LAST=final`). Own
-  checks: insertion 552.6 ps, scan shift
-  of 19 chains, SLVT 10.3% and channels pass; block skew 101.5 ps at SS
-  (limit 100) and flat hold at FF (-6.1 ps from `scan_in[1]` into tile 0's
-  chain) fail.
-- `signoff/pending` lists every open item with its figure and cause.
+- `rnea_tile` (3 lanes): 26 checks pass. Routed with no router marker
+  (1 h 18 min on 8 threads) and taken as routed (`TILE_LAST=final`). Setup
+  +28.2 ps at SS, hold +8.0 ps at FF, clock slew 51.2 ps at TT, signal slew
+  234.4 ps at most, IR drop 0.26% (VDD) and 0.25% (VSS).
+- `rbd_grad`: routed on early views of the tile's global route (0 markers
+  after 1 h 29 min on 6 threads), then repaired on the signed-off tile's
+  views (`make top-eco`: 11 slew drivers and 4 early clock leaves swapped
+  in Vt, 4 slew and 5 hold buffers) and routed again from its global
+  routes (1 h 20 min, 0 markers); taken at that stage (`TOP_LAST=eco`).
+  28 checks pass: setup +14.8 ps at SS, hold +6.5 ps at FF, signal slew
+  307.6 ps, port skew 23.0 ps, clock slew 56.2 ps at TT, DRC, LVS, IR (VDD
+  1.73%, VSS 2.11%), levels, mutants 28 of 30, gatesim 22 of 22.
+- Open: the tile's Liberty output hold is up to 21.0 ps optimistic at SS
+  (`write_timing_model` writes only the late clock-to-output arc), which the
+  flat timing check answers by timing the tiles' netlists. `signoff/pending`
+  lists it with its figures.
 
 ## Targets and results
 
@@ -50,20 +50,20 @@ sign-off figures from the runs named in `runs/README.rst`.
 | 32-knot horizon | at most 63,360 cycles | 61,758 | top bench `workload` |
 | results | bit-exact to the model | 8 tile and 15 top runs pass on RTL; the tile's 10 and the top's 22 gate-level runs pass | signoff `bench`, `gatesim` |
 | recursion bound | at most 7 cycles | 6 on 29 marked loads, 7 on one | RTL assertion, schedule report |
-| setup at SS, 5% OCV, 28 ps | slack at least 0 | tile +28.2 ps; top +15.3 ps | sign-off runs at `fa66eb0` and `89bee68` |
-| hold at SS and FF | slack at least 0 | tile +8.0 ps at FF; top +5.2 ps at FF | sign-off runs at `fa66eb0` and `89bee68` |
-| port skew | at most 46.9 ps | tile 18.5 ps; top 24.0 ps | signoff `clocks` |
-| clock slew | at most 60 ps at TT | tile 51.2 ps; top 57.5 ps | signoff `clocks` |
-| signal slew | at most 320 ps | tile 234.4 ps; top 338 ps at SS on one SI pin | signoff `electrical` |
-| clock insertion | at most 595 ps | 552.6 ps at SS, extracted | own check `check-clock-top` |
-| clock skew, block and tile | at most 100 ps and 80 ps | block 101.5 ps at SS (fails), 80.7 TT, 75.4 FF; tile 35.2 ps at SS | own checks `check-clock-top`, `check-clock-tile` |
-| flat timing, 24 accumulate loops | slack at least 0 at SS and FF | loops pass (setup 254.4 ps, hold 9.7 ps at least); design hold -6.1 ps at FF on one scan input | own check `check-flat-top` |
+| setup at SS, 5% OCV, 28 ps | slack at least 0 | tile +28.2 ps; top +14.8 ps | sign-off runs at `fa66eb0` and `3655df9` |
+| hold at SS and FF | slack at least 0 | tile +8.0 ps at FF; top +6.5 ps at FF | sign-off runs at `fa66eb0` and `3655df9` |
+| port skew | at most 46.9 ps | tile 18.5 ps; top 23.0 ps | signoff `clocks` |
+| clock slew | at most 60 ps at TT | tile 51.2 ps; top 56.2 ps | signoff `clocks` |
+| signal slew | at most 320 ps | tile 234.4 ps; top 307.6 ps | signoff `electrical` |
+| clock insertion | at most 595 ps | 551.6 ps at SS, extracted | own check `check-clock-top` |
+| clock skew, block and tile | at most 100 ps and 80 ps | block 96.1 ps at SS, 78.5 TT, 74.6 FF; tile 35.2 ps at SS | own checks `check-clock-top`, `check-clock-tile` |
+| flat timing, 24 accumulate loops | slack at least 0 at SS and FF | loops pass (setup 254.4 ps, hold 9.7 ps at least); design setup +19.4 ps at SS, hold +5.4 ps at FF | own check `check-flat-top` |
 | scan shift | every chain | 19 chains pass | own check `check-scan-top` |
 | tile utilization at RTL freeze | 58% | 57.9% of the core by synthesized cells; 65% after route | own check `check-channels` |
 | channels between tiles | at most 12 um | 11.664 um | own check `check-channels` |
 | coverage | tile and top bars | tile 99.0% lines, 97.5% branches; top 99.7%, 98.7% | signoff `coverage` |
 | mutants | at least 26 of 30 | tile 27, top 28 | signoff `mutants` |
-| SLVT share | at most 35% a level | tile 1.1%, top 10.3% | own checks `check-vt-tile`, `check-vt-top` |
+| SLVT share | at most 35% a level | tile 1.1%, top 10.4% | own checks `check-vt-tile`, `check-vt-top` |
 | IR drop | 2.5% top, 0.5% tile | top VDD 1.73%, VSS 2.11%; tile 0.26%, 0.25% | signoff `ir` |
 | DRC, LVS | clean | tile passes both; top passes both | signoff `drc`, `lvs` |
 
@@ -99,12 +99,14 @@ checks, and `signoff run --early` at both levels.
 `make help` lists the flow targets. `make signoff` rebuilds every level from
 a clean checkout to GDS and runs the whole sign-off and then `make -k checks`
 (clock tree, flat timing, SLVT share, channels and utilization, scan shift).
-The tile is taken as routed (`TILE_LAST=final`), because the last repair's
-router re-routes the whole tile once it has any change to route; `make
-tile-eco` and `TILE_LAST=eco` remain for a repair. The top is built on early
-views of the tile's global route, which lets it run beside the tile's
-detailed route, and its last repair (`make top-eco`) takes the routed tile's
-views. The tile takes about 4 hours to its views on 8 threads, most of it
-in detailed routing, and the top about 3.5 hours on 6. `make handoff`
+The tile is taken as routed (`TILE_LAST=final`); `make tile-eco` and
+`TILE_LAST=eco` remain for a repair. The top is built on early views of the
+tile's global route, which lets it run beside the tile's detailed route,
+and its last repair (`make top-eco`, `TOP_LAST=eco`) takes the routed
+tile's views and routes the whole top again from its global routes. The
+tile takes about 2 hours to its views on 8 threads, most of it in detailed
+routing, and the top about 3 hours to stage final on 6 and 1.5 more for its
+last repair. `make signoff SIGNOFF_ARGS=...` passes options such as
+`--record` to both sign-off runs. `make handoff`
 collects the hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC, timing
 reports and the Liberty check) in `build/handoff/`.
