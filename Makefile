@@ -223,6 +223,13 @@ ci-tile-views: $(TILE_BUILD)/global_place.odb
 	$(foreach corner,WC TC BC,$(call TILE_ORFS,run,CORNER=$(corner) RUN_SCRIPT=$(CURDIR)/flow/rnea_tile/views.tcl \
 	  RUN_LOG_NAME_STEM=ci_views_$(corner) VIEW_DB=$(CURDIR)/$< VIEW_DIR=$(CURDIR)/$(CI_TILE_VIEWS)) &&) true
 
+# recursion bound of every marked load in one tile bench run
+.PHONY: recursion-report
+help::
+	@echo "  recursion-report cycles of every marked load in the tile bench's extremes test"
+recursion-report:
+	$(PYTHON) scripts/recursion_report.py
+
 # Sign-off: both levels from a clean checkout to GDS, ECOs included, the
 # whole sign-off command at each level (the tile first, since the top's
 # levels check reads its verdict), then the project's own checks. Every part

@@ -49,7 +49,7 @@ those of the runs at `fa66eb0` and `3655df9` named in the table below
 | knot interval | at most 1,920 cycles (3 lanes) | 1,920 | top bench `workload` |
 | 32-knot horizon | at most 63,360 cycles | 61,758 | top bench `workload` |
 | results | bit-exact to the model | 8 tile and 15 top runs pass on RTL; the tile's 10 and the top's 22 gate-level runs pass | signoff `bench`, `gatesim` |
-| recursion bound | at most 7 cycles | 6 on 29 marked loads, 7 on one | RTL assertion, schedule report |
+| recursion bound | at most 7 cycles | 6 on 29 marked loads, 7 on one; 7 at most over 288 loads measured | RTL assertion, `make recursion-report` (tile bench test `extremes`) |
 | setup at SS, 5% OCV, 28 ps | slack at least 0 | tile +28.2 ps; top +14.8 ps | sign-off runs at `fa66eb0` and `3655df9` |
 | hold at SS and FF | slack at least 0 | tile +8.0 ps at FF; top +6.5 ps at FF | sign-off runs at `fa66eb0` and `3655df9` |
 | port skew | at most 46.9 ps | tile 18.5 ps; top 23.0 ps | signoff `clocks` |
