@@ -67,6 +67,15 @@ those of the runs at `fa66eb0` and `3655df9` named in the table below
 | IR drop | 2.5% top, 0.5% tile | top VDD 1.73%, VSS 2.11%; tile 0.26%, 0.25% | signoff `ir` |
 | DRC, LVS | clean | tile passes both; top passes both | signoff `drc`, `lvs` |
 
+## Release 1.0
+
+Release 1.0 (tag `v1.0`, commit `c1b365d`) is the block of the release run
+`runs/release_1.0.rst`: `make signoff` at `fb19959` gave `SIGNOFF PASS` at
+both levels with every own check passing, and `signoff run --release` at
+`c1b365d`, whose flow inputs are the same, passed at both levels. `make
+handoff` builds its views in `build/handoff/` and stops on the one open
+item, the tile's Liberty output hold.
+
 ## Layout of the repository
 
 | folder | contents |
