@@ -121,8 +121,8 @@ markers, and in the third pass it stopped::
 A cell moved by the legalizer most likely landed under wires of other nets,
 which the router keeps as they are, and lost every way into that pin; not
 traced. The repair needs either placement that moves no cell under existing
-wires or the wires over moved cells ripped as well. It was not run again in
-that session, so the top was taken at stage final and its slew miss stayed
+wires or the wires over moved cells ripped as well. It was not run again
+then, so the top was taken at stage final and its slew miss stayed
 pending.
 
 Last repair, second attempt
