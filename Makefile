@@ -62,7 +62,12 @@ TILE_ECO_INPUTS := $(TILE_BUILD)/final.stamp flow/common/eco.tcl flow/common/ext
 # final, or eco for the last repair on the routed tile. The routed tile
 # meets every limit, so it is taken as it is.
 TILE_LAST ?= final
-TILE_VIEWS_INPUTS := $(TILE_BUILD)/$(TILE_LAST).stamp flow/rnea_tile/views.tcl
+TILE_VIEWS_INPUTS := $(TILE_BUILD)/$(TILE_LAST).stamp flow/rnea_tile/views.tcl flow/common/early_arcs.tcl
+# view_files FOLDER: the abstract LEF, each corner's Liberty and clock arrival,
+# and the SDC copy that the Liberty was written from
+view_files = $(addprefix $(1)/,rnea_tile.lef rnea_tile_views.sdc \
+  $(foreach corner,SS TT FF,rnea_tile_$(corner).lib rnea_tile_clock_$(corner).txt))
+TILE_VIEW_FILES := $(call view_files,$(TILE_BUILD)/views)
 
 TILE_STAGES := synth floorplan global-place place cts grt route final eco views
 .PHONY: $(addprefix tile-,$(TILE_STAGES)) tile-image ci-tile
@@ -111,7 +116,9 @@ $(TILE_BUILD)/views.stamp: $(TILE_BUILD)/$(TILE_LAST).stamp FORCE
 	$(call stamp,$@,$(TILE_VIEWS_INPUTS),$(TILE_LAST))
 
 # stages
-$(TILE_BUILD)/synth.v: $(TILE_BUILD)/synth.stamp
+# Every file that a recipe leaves and another rule reads is a target of that
+# recipe (a grouped target), so that make can build it from an empty folder.
+$(TILE_BUILD)/synth.v $(TILE_BUILD)/synth.odb $(TILE_BUILD)/synth_stat.txt &: $(TILE_BUILD)/synth.stamp
 	$(call TILE_ORFS,do-yosys-canonicalize do-yosys do-1_synth,DONT_USE_CELLS='$(TILE_SYNTH_DONT_USE)')
 	cp $(TILE_RESULTS)/1_synth.odb $(TILE_BUILD)/synth.odb
 	cp $(TILE_BUILD)/orfs/reports/asap7/rnea_tile/base/synth_stat.txt $(TILE_BUILD)/synth_stat.txt
@@ -123,7 +130,7 @@ $(TILE_BUILD)/floorplan.odb: $(TILE_BUILD)/floorplan.stamp $(TILE_BUILD)/synth.v
 	cp $(TILE_RESULTS)/2_floorplan.odb $@
 
 # chains are stitched after global placement
-$(TILE_BUILD)/global_place.odb: $(TILE_BUILD)/global_place.stamp $(TILE_BUILD)/floorplan.odb
+$(TILE_BUILD)/global_place.odb $(TILE_BUILD)/scan_chains.txt &: $(TILE_BUILD)/global_place.stamp $(TILE_BUILD)/floorplan.odb
 	$(call TILE_BACKEND_ORFS,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
 	cp $(TILE_RESULTS)/3_3_place_gp.odb $@
 
@@ -152,7 +159,7 @@ tile_timing = mkdir -p $(TILE_REPORTS) && $(foreach mode,func shift,$(call TILE_
   REPORT_DB=$(CURDIR)/$(1) REPORT_MODE=$(mode) REPORT_NAME=$(2) TILE_REPORTS=$(CURDIR)/$(TILE_REPORTS)) &&) true
 
 # final database, GDS and timing at SS and FF from extracted parasitics
-$(TILE_BUILD)/final.odb: $(TILE_BUILD)/final.stamp $(TILE_BUILD)/route.odb
+$(TILE_BUILD)/final.odb $(TILE_BUILD)/final.gds &: $(TILE_BUILD)/final.stamp $(TILE_BUILD)/route.odb
 	$(call TILE_BACKEND_ORFS,do-finish do-gds)
 	cp $(TILE_RESULTS)/6_final.gds $(TILE_BUILD)/final.gds
 	cp $(TILE_RESULTS)/6_final.odb $(TILE_BUILD)/final_untimed.odb
@@ -162,7 +169,7 @@ $(TILE_BUILD)/final.odb: $(TILE_BUILD)/final.stamp $(TILE_BUILD)/route.odb
 # Last repair on the routed database. Its result is the fill stage of an
 # ORFS variant of its own, which then writes the final database and GDS.
 TILE_ECO_RESULTS := $(TILE_BUILD)/orfs/results/asap7/rnea_tile/eco
-$(TILE_BUILD)/eco.odb: $(TILE_BUILD)/eco.stamp $(TILE_BUILD)/final.odb
+$(TILE_BUILD)/eco.odb $(TILE_BUILD)/eco.gds &: $(TILE_BUILD)/eco.stamp $(TILE_BUILD)/final.odb
 	mkdir -p $(TILE_ECO_RESULTS)
 	$(call TILE_BACKEND_ORFS,run,RUN_SCRIPT=$(CURDIR)/flow/common/extract.tcl RUN_LOG_NAME_STEM=eco_extract \
 	  EXTRACT_DB=$(CURDIR)/$(TILE_BUILD)/final.odb EXTRACT_SPEF=$(CURDIR)/$(TILE_ECO_RESULTS)/eco_in.spef)
@@ -178,13 +185,13 @@ $(TILE_BUILD)/eco.odb: $(TILE_BUILD)/eco.stamp $(TILE_BUILD)/final.odb
 
 # One corner a session: with several loaded, every view gets the slow
 # corner's clock to output.
-$(TILE_BUILD)/views/rnea_tile.lef: $(TILE_BUILD)/views.stamp $(TILE_BUILD)/$(TILE_LAST).odb
+$(TILE_VIEW_FILES) &: $(TILE_BUILD)/views.stamp $(TILE_BUILD)/$(TILE_LAST).odb
 	mkdir -p $(TILE_BUILD)/views
 	$(foreach corner,WC TC BC,$(call TILE_BACKEND_ORFS,run,CORNER=$(corner) CORNERS= RUN_SCRIPT=$(CURDIR)/flow/rnea_tile/views.tcl \
 	  RUN_LOG_NAME_STEM=views_$(corner) VIEW_DB=$(CURDIR)/$(TILE_BUILD)/$(TILE_LAST).odb VIEW_DIR=$(CURDIR)/$(TILE_BUILD)/views) &&) true
 
 # picture of the routed tile for the run records
-runs/rnea_tile_layout.png: $(TILE_BUILD)/$(TILE_LAST).odb flow/rnea_tile/image.py
+runs/rnea_tile_layout.png: $(TILE_BUILD)/$(TILE_LAST).gds flow/rnea_tile/image.py
 	$(PYTHON_EXE) flow/rnea_tile/image.py $(TILE_BUILD)/$(TILE_LAST).gds $@
 
 # CI: constraints in both modes, macros and supplies, then the floorplan and

@@ -57,6 +57,12 @@ load_ff = 10.0
 [power]
 macro_mw = { fakeram_256x64 = 6.0, fakeram7_128x64 = 6.0, fakeram_256x128 = 10.0 }
 
+# Outline at RTL freeze: 537.84 x 264.60 um, four tiles and three 11.664 um
+# channels wide, two tile rows and the spine high.
+[[goal]]
+figure = "die_area_um2"
+max = 142312.5
+
 # Throughput at LANES = 3, the size nearest the planned cell count at trial
 # synthesis: one knot every 1,920 cycles, which the requirements accept at
 # 3 lanes (960 at 6).

@@ -22,3 +22,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.028]
+
+# Outline at RTL freeze (3 lanes): 123.552 x 77.760 um, the core at 58% of
+# the synthesized cells. Timing is closed inside it.
+[[goal]]
+figure = "die_area_um2"
+max = 9607.5

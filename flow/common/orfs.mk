@@ -11,7 +11,10 @@ PYTHON ?= python3
 # DFFHQx4 has no scan twin, so flops map to DFFHQN, which SDFH replaces.
 ASAP7_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# The ORFS call runs its goals one after another (-j1), whatever -j the
+# project's make has: ORFS's goals and its own sub-makes read each other's
+# results, and under a parallel job server they ran at once.
+orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/$($(1)_CONFIG) WORK_HOME=$(CURDIR)/$($(1)_BUILD)/orfs \
   NUM_CORES=$($(1)_THREADS) DONT_USE_CELLS='$(ASAP7_DONT_USE)' $(3) $(2)
 
@@ -19,7 +22,9 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 orfs_results = $($(1)_BUILD)/orfs/results/asap7/$($(1)_NAME)/base
 
 # stamp STAMP FILES SETTINGS
-stamp = @$(PYTHON) flow/common/stamp.py $(1) $(2) -- '$(3)'
+# Settings are hashed with the checkout's path taken out, so a checkout at
+# another path reuses a build folder of the same content.
+stamp = @$(PYTHON) flow/common/stamp.py $(1) $(2) -- '$(subst $(CURDIR)/,,$(3))'
 
 .PHONY: FORCE
 FORCE:

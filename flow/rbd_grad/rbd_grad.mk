@@ -112,7 +112,7 @@ $(TOP_BUILD)/final.stamp: $(TOP_BUILD)/route.stamp FORCE
 	$(call stamp,$@,$(TOP_FINAL_INPUTS))
 
 # stages
-$(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.stamp
+$(TOP_BUILD)/synth.v $(TOP_BUILD)/synth.odb $(TOP_BUILD)/synth_stat.txt &: $(TOP_BUILD)/synth.stamp
 	$(call TOP_ORFS,do-yosys-canonicalize do-yosys do-1_synth)
 	cp $(TOP_RESULTS)/1_synth.odb $(TOP_BUILD)/synth.odb
 	cp $(TOP_BUILD)/orfs/reports/asap7/rbd_grad/base/synth_stat.txt $(TOP_BUILD)/synth_stat.txt
@@ -128,7 +128,7 @@ $(TOP_BUILD)/pdn.odb: $(TOP_BUILD)/pdn.stamp $(TOP_BUILD)/floorplan.odb
 	cp $(TOP_RESULTS)/2_floorplan.odb $@
 
 # scan chains are stitched after global placement
-$(TOP_BUILD)/global_place.odb: $(TOP_BUILD)/global_place.stamp $(TOP_BUILD)/pdn.odb
+$(TOP_BUILD)/global_place.odb $(TOP_BUILD)/scan_chains.txt &: $(TOP_BUILD)/global_place.stamp $(TOP_BUILD)/pdn.odb
 	$(call TOP_BACKEND_ORFS,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
 	cp $(TOP_RESULTS)/3_3_place_gp.odb $@
 
@@ -168,7 +168,7 @@ top_timing = mkdir -p $(TOP_REPORTS) && $(foreach mode,func shift,$(call TOP_BAC
 
 # final database and GDS, merged with the tile's, and timing at SS and FF
 # from extracted parasitics
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.stamp $(TOP_BUILD)/route.odb $(TILE_GDS)
+$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds &: $(TOP_BUILD)/final.stamp $(TOP_BUILD)/route.odb $(TILE_GDS)
 	$(call TOP_BACKEND_ORFS,do-finish do-gds)
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/final.gds
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_BUILD)/final_untimed.odb
@@ -189,13 +189,12 @@ TOP_ECO_ORFS = $(call TOP_BACKEND_ORFS,$(1),TILE_VIEWS=$(abspath $(ECO_TILE_VIEW
 .PHONY: top-eco
 top-eco: $(TOP_BUILD)/eco.odb
 
-$(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/final.stamp $(ECO_TILE_VIEWS)/rnea_tile.lef FORCE
+$(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/final.stamp $(call view_files,$(ECO_TILE_VIEWS)) FORCE
 	$(call stamp,$@,$(TOP_ECO_INPUTS),$(ECO_TILE_VIEWS) $(TOP_ECO_SETTINGS))
 
 # Once the repair has work, it keeps 5 ps of hold. A 20 ps margin, meant to
-# cover the tile views' optimistic output hold (up to 21 ps at SS), put
-# 4,197 endpoints under repair; the flat timing check times the tiles'
-# netlists instead.
+# cover the tile views' optimistic output hold before they had early arcs
+# (up to 21 ps at SS), put 4,197 endpoints under repair.
 TOP_ECO_HOLD_MARGIN := 5
 # Slew is repaired to 10 ps under the specification's 320 ps, since the
 # repair's extraction and sign-off's differ by a few ps.
@@ -208,7 +207,7 @@ TOP_ECO_CLOCK_FLOOR := 456
 # keep-the-wires mode stopped on DRT-1231 on back end 5 (see eco.tcl).
 TOP_ECO_SETTINGS := ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SLEW_LIMIT=$(TOP_ECO_SLEW_LIMIT) \
   ECO_CLOCK_FLOOR=$(TOP_ECO_CLOCK_FLOOR) ECO_CLOCK_NAME=core_clk ECO_CLOCK_DERATE=1.05 ECO_REROUTE_ALL=1 $(TOP_ROUTE_SETTINGS)
-$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.stamp $(TOP_BUILD)/final.odb $(ECO_TILE_VIEWS)/rnea_tile.lef
+$(TOP_BUILD)/eco.odb $(TOP_BUILD)/eco.gds &: $(TOP_BUILD)/eco.stamp $(TOP_BUILD)/final.odb $(call view_files,$(ECO_TILE_VIEWS))
 	mkdir -p $(TOP_ECO_RESULTS)
 	$(call TOP_ECO_ORFS,run,RUN_SCRIPT=$(CURDIR)/flow/common/extract.tcl RUN_LOG_NAME_STEM=eco_extract \
 	  EXTRACT_DB=$(CURDIR)/$(TOP_BUILD)/final.odb EXTRACT_SPEF=$(CURDIR)/$(TOP_ECO_RESULTS)/eco_in.spef)
@@ -244,7 +243,7 @@ TOP_IMAGE_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(abspath $(TILE_VIEWS))/rnea_tile.lef \
   $(foreach memory,fakeram_256x64 fakeram7_128x64 fakeram_256x128,$(FLOW_HOME)/platforms/asap7/lef/$(memory).lef)
 
-$(TOP_BUILD)/place.png: $(TOP_BUILD)/place.odb flow/rbd_grad/image.py
+$(TOP_BUILD)/place.png: $(TOP_BUILD)/place.odb $(TOP_TILE_VIEWS) flow/rbd_grad/image.py
 	openroad -no_splash -exit /dev/stdin <<< 'read_db $<; write_def $(TOP_BUILD)/place.def' > /dev/null
 	$(PYTHON_EXE) flow/rbd_grad/image.py $(TOP_BUILD)/place.def $@ --lef $(TOP_IMAGE_LEFS)
 
@@ -266,14 +265,18 @@ top-bumps: $(TOP_BUILD)/pdn.odb
 
 # Early tile views, for a top built before the tile is routed: one corner a
 # session, from the tile's globally routed database. The tile's database is
-# read as it is and never rebuilt from here.
+# read as it is and never rebuilt from here. These estimates keep the one
+# late clock-to-output arc of write_timing_model: the routed views
+# (ECO_TILE_VIEWS) add the early arcs (flow/common/early_arcs.tcl), and the
+# top's last repair and sign-off take those, while the top's back end is
+# kept as released.
 TILE_VIEW_DB ?= build/rnea_tile/grt.odb
 top-tile-views: $(TOP_BUILD)/tile_views/rnea_tile.lef
 
 $(TOP_BUILD)/tile_views.stamp: $(TILE_VIEW_DB) FORCE
 	$(call stamp,$@,$(TILE_VIEW_DB) flow/rbd_grad/tile_views.tcl)
 
-$(TOP_BUILD)/tile_views/rnea_tile.lef: $(TOP_BUILD)/tile_views.stamp
+$(call view_files,$(TOP_BUILD)/tile_views) &: $(TOP_BUILD)/tile_views.stamp
 	mkdir -p $(TOP_BUILD)/tile_views
 	$(foreach corner,WC TC BC,$(call orfs,TILE,run,TILE_RTL=x CORNER=$(corner) CORNERS= NUM_CORES=2 \
 	  WORK_HOME=$(CURDIR)/$(TOP_BUILD)/tile_views/orfs RUN_SCRIPT=$(CURDIR)/flow/rbd_grad/tile_views.tcl \

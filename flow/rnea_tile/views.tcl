@@ -50,6 +50,8 @@ unset_timing_derate
 
 set corner [dict get {WC SS TC TT BC FF} $::env(CORNER)]
 write_timing_model -library_name rnea_tile_$corner $views/rnea_tile_$corner.lib
+source [file dirname [info script]]/../common/early_arcs.tcl
+add_early_output_arcs $views/rnea_tile_$corner.lib
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $views/rnea_tile.lef
 
