@@ -4,7 +4,10 @@ Integration notes
 ``rbd_grad`` is a hard block for the robot-control SoC. It is delivered as GDS,
 a LEF abstract, a netlist with SPEF, timing reports and the SDC of each mode.
 The eight ``rnea_tile`` copies inside it are delivered as their own abstract
-(LEF, and Liberty at SS, TT and FF) so that the block can be re-timed flat.
+(LEF, and Liberty at SS, TT and FF, with the routed tile's netlist and SPEF)
+so that the block can be re-timed flat; see "Tile timing views" below. The
+GDS holds the tiles' layout but not the memories' (see "Memories in the
+layout").
 
 The block is 537.84 x 264.60 um, fixed at RTL freeze. Its eight tiles are
 123.552 x 77.760 um each, in two rows of four around a spine that holds the
@@ -106,3 +109,76 @@ drop separately.
 For the drop analysis each 256x64 and 128x64 SRAM counts 6 mW and each
 256x128 SRAM 10 mW at full rate. These are estimates, and so is every timing
 figure on a memory path, since the SRAMs have a typical-corner view only.
+
+Power on the ``workload`` run (sign-off's ``power`` check: the top bench's
+``workload`` test, mode ``func``, at TT, the corner that check uses; release
+1.0's sign-off run):
+
+=====================================  ========  =====================================
+part                                   power     source
+=====================================  ========  =====================================
+eight ``rnea_tile`` copies             84.3 mW   10.54 mW each, from the tile's own
+                                                 sign-off run
+five SRAMs (estimate)                  53.0 mW   the specification's full-rate figures
+                                                 above (38 mW), plus 15.0 mW that the
+                                                 kit's Liberty gives (3.0 mW each)
+top standard cells                     3.1 mW    sign-off's power analysis, activity
+                                                 from the run (no glitch power)
+block                                  140.4 mW
+=====================================  ========  =====================================
+
+The SRAM rows are estimates: the kit's memories have no power model of
+their own beyond their Liberty, so the block's figure stands only as far as
+those do.
+
+Memories in the layout
+----------------------
+
+The kit ships no layout for its memories, so the five SRAMs are empty cells
+in the block's GDS, placed and routed to through their LEF pins:
+
+=========================  ===================  ===========
+instance                   cell                 count
+=========================  ===================  ===========
+``u_jac_mem0/u_macro``,    ``fakeram_256x128``  2
+``u_jac_mem1/u_macro``
+``u_knot_mem0/u_macro``,   ``fakeram_256x64``   2
+``u_knot_mem1/u_macro``
+``u_link_mem/u_macro``     ``fakeram7_128x64``  1
+=========================  ===================  ===========
+
+The SoC's memory layouts of the same names and outlines replace these cells
+before the chip's DRC and LVS. The block's own DRC and LVS pass with the
+cells empty, so they say nothing about the memories' insides or about the
+metal that a real memory brings under the block's M5 to M9 routing over it.
+
+Tile timing views
+-----------------
+
+Each tile's Liberty (SS, TT and FF) is written from the routed tile, one
+corner a session, without derates and without the port driver and load of
+the tile's constraints. ``write_timing_model`` keeps only the latest
+clock-to-output arc of each output, so the flow adds a second arc to each
+output with ``sdf_cond : "early"``: the same tables less the output's
+spread (its latest arrival less its earliest, 17.6 to 21.4 ps at SS and
+8.5 to 10.6 ps at FF). A timer takes the later arc for setup and the
+earlier for hold; the label keeps the two arcs apart, since OpenSTA keeps
+only one arc of a pin pair, role and condition. The project's Liberty
+check (``make handoff``) matches every port's setup and hold slack to the
+tile's own extracted timing within 0.1 ps at SS, TT and FF.
+
+The views carry no OCV derate. The block's constraints derate cell and net
+delays by 0.95 early and 1.05 late, and the timer applies that to the
+views' delay arcs (clock to output), but not to their setup and hold
+checks, which hold the tile's internal clock and data paths undivided. In
+the tile itself those paths would be derated: the capture clock inside the
+tile (about 255 ps of insertion at SS) late and the input's data path
+early, which asks about 5% of both more of each hold check at a tile
+input, and the same more of each setup check. The block's last repair
+therefore keeps 15 ps more hold uncertainty at the tiles' clock pins
+(25 ps there against the clock's 10 ps). A user who times the block
+through these views should add the same at the tiles' inputs: 15 ps of
+hold uncertainty at SS and FF on ``u_tile*/core_clk``, and for setup about
+5% of the tile's clock insertion plus the input path inside the tile. The
+block's flat timing of both netlists (``build/handoff/rbd_grad/flat_timing``)
+derates every path and stands as its timing reference.
