@@ -85,34 +85,34 @@ tile-views: $(TILE_BUILD)/views/rnea_tile.lef
 tile-image: runs/rnea_tile_layout.png
 
 # stamps of each stage's inputs
-$(TILE_BUILD)/synth.stamp: FORCE
+$(TILE_BUILD)/synth.stamp: $(TILE_SYNTH_INPUTS) FORCE
 	$(call stamp,$@,$(TILE_SYNTH_INPUTS),$(TILE_RTL) $(TILE_SYNTH_DONT_USE))
 
-$(TILE_BUILD)/floorplan.stamp: $(TILE_BUILD)/synth.stamp FORCE
+$(TILE_BUILD)/floorplan.stamp: $(TILE_FLOORPLAN_INPUTS) FORCE
 	$(call stamp,$@,$(TILE_FLOORPLAN_INPUTS),$(ASAP7_DONT_USE))
 
-$(TILE_BUILD)/global_place.stamp: $(TILE_BUILD)/floorplan.stamp FORCE
+$(TILE_BUILD)/global_place.stamp: $(TILE_GLOBAL_PLACE_INPUTS) FORCE
 	$(call stamp,$@,$(TILE_GLOBAL_PLACE_INPUTS))
 
-$(TILE_BUILD)/place.stamp: $(TILE_BUILD)/global_place.stamp FORCE
+$(TILE_BUILD)/place.stamp: $(TILE_PLACE_INPUTS) FORCE
 	$(call stamp,$@,$(TILE_PLACE_INPUTS))
 
-$(TILE_BUILD)/cts.stamp: $(TILE_BUILD)/place.stamp FORCE
+$(TILE_BUILD)/cts.stamp: $(TILE_CTS_INPUTS) FORCE
 	$(call stamp,$@,$(TILE_CTS_INPUTS))
 
-$(TILE_BUILD)/grt.stamp: $(TILE_BUILD)/cts.stamp FORCE
+$(TILE_BUILD)/grt.stamp: $(TILE_GRT_INPUTS) FORCE
 	$(call stamp,$@,$(TILE_GRT_INPUTS))
 
-$(TILE_BUILD)/route.stamp: $(TILE_BUILD)/grt.stamp FORCE
+$(TILE_BUILD)/route.stamp: $(TILE_ROUTE_INPUTS) FORCE
 	$(call stamp,$@,$(TILE_ROUTE_INPUTS))
 
-$(TILE_BUILD)/final.stamp: $(TILE_BUILD)/route.stamp FORCE
+$(TILE_BUILD)/final.stamp: $(TILE_FINAL_INPUTS) FORCE
 	$(call stamp,$@,$(TILE_FINAL_INPUTS))
 
-$(TILE_BUILD)/eco.stamp: $(TILE_BUILD)/final.stamp FORCE
+$(TILE_BUILD)/eco.stamp: $(TILE_ECO_INPUTS) FORCE
 	$(call stamp,$@,$(TILE_ECO_INPUTS))
 
-$(TILE_BUILD)/views.stamp: $(TILE_BUILD)/$(TILE_LAST).stamp FORCE
+$(TILE_BUILD)/views.stamp: $(TILE_VIEWS_INPUTS) FORCE
 	$(call stamp,$@,$(TILE_VIEWS_INPUTS),$(TILE_LAST))
 
 # stages

@@ -84,31 +84,31 @@ top-final: $(TOP_BUILD)/final.odb
 top-image: $(TOP_BUILD)/place.png
 
 # stamps
-$(TOP_BUILD)/synth.stamp: $(TOP_TILE_VIEWS) FORCE
+$(TOP_BUILD)/synth.stamp: $(TOP_SYNTH_INPUTS) FORCE
 	$(call stamp,$@,$(TOP_SYNTH_INPUTS),$(TOP_RTL) $(TILE_VIEWS) $(ASAP7_DONT_USE) $(TOP_THREADS))
 
-$(TOP_BUILD)/floorplan.stamp: $(TOP_BUILD)/synth.stamp FORCE
+$(TOP_BUILD)/floorplan.stamp: $(TOP_FLOORPLAN_INPUTS) FORCE
 	$(call stamp,$@,$(TOP_FLOORPLAN_INPUTS))
 
-$(TOP_BUILD)/pdn.stamp: $(TOP_BUILD)/floorplan.stamp FORCE
+$(TOP_BUILD)/pdn.stamp: $(TOP_PDN_INPUTS) FORCE
 	$(call stamp,$@,$(TOP_PDN_INPUTS))
 
-$(TOP_BUILD)/global_place.stamp: $(TOP_BUILD)/pdn.stamp FORCE
+$(TOP_BUILD)/global_place.stamp: $(TOP_GLOBAL_PLACE_INPUTS) FORCE
 	$(call stamp,$@,$(TOP_GLOBAL_PLACE_INPUTS))
 
-$(TOP_BUILD)/place.stamp: $(TOP_BUILD)/global_place.stamp FORCE
+$(TOP_BUILD)/place.stamp: $(TOP_PLACE_INPUTS) FORCE
 	$(call stamp,$@,$(TOP_PLACE_INPUTS))
 
-$(TOP_BUILD)/cts.stamp: $(TOP_BUILD)/place.stamp FORCE
+$(TOP_BUILD)/cts.stamp: $(TOP_CTS_INPUTS) FORCE
 	$(call stamp,$@,$(TOP_CTS_INPUTS))
 
-$(TOP_BUILD)/grt.stamp: $(TOP_BUILD)/cts.stamp FORCE
+$(TOP_BUILD)/grt.stamp: $(TOP_GRT_INPUTS) FORCE
 	$(call stamp,$@,$(TOP_GRT_INPUTS))
 
-$(TOP_BUILD)/route.stamp: $(TOP_BUILD)/grt.stamp FORCE
+$(TOP_BUILD)/route.stamp: $(TOP_ROUTE_INPUTS) FORCE
 	$(call stamp,$@,$(TOP_ROUTE_INPUTS),$(TOP_ROUTE_SETTINGS))
 
-$(TOP_BUILD)/final.stamp: $(TOP_BUILD)/route.stamp FORCE
+$(TOP_BUILD)/final.stamp: $(TOP_FINAL_INPUTS) FORCE
 	$(call stamp,$@,$(TOP_FINAL_INPUTS))
 
 # stages
@@ -189,7 +189,7 @@ TOP_ECO_ORFS = $(call TOP_BACKEND_ORFS,$(1),TILE_VIEWS=$(abspath $(ECO_TILE_VIEW
 .PHONY: top-eco
 top-eco: $(TOP_BUILD)/eco.odb
 
-$(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/final.stamp $(call view_files,$(ECO_TILE_VIEWS)) FORCE
+$(TOP_BUILD)/eco.stamp: $(TOP_ECO_INPUTS) FORCE
 	$(call stamp,$@,$(TOP_ECO_INPUTS),$(ECO_TILE_VIEWS) $(TOP_ECO_SETTINGS))
 
 # Once the repair has work, it keeps 5 ps of hold. A 20 ps margin, meant to
