@@ -16,31 +16,35 @@ shows the tile.
 
 ## Status
 
-**Both levels are signed off: `SIGNOFF PASS` for `rnea_tile` and for
-`rbd_grad`, and every own check passes,** in the release run: `make
-signoff SIGNOFF_ARGS="-j 14 --record"` at `fb19959` (`runs/release_1.0.rst`).
-The tile was built from commit `6e57df0` (`runs/rnea_tile_backend_5.rst`);
-the top was built from `fa66eb0` and repaired at `3655df9`
-(`runs/rbd_grad_backend_5.rst`). The release run's recorded figures equal
-those of the runs at `fa66eb0` and `3655df9` named in the table below
-(`runs/signoff.csv` was rewritten unchanged).
+**Both levels are signed off in release 1.0 (`SIGNOFF PASS` for
+`rnea_tile` and `rbd_grad`, every own check passing, `runs/release_1.0.rst`);
+release 1.0.1 is being rebuilt from an empty build folder and is not yet
+signed off or tagged.** The figures below are release 1.0's (the tile of
+back end 5 from `6e57df0`, the top repaired at `3655df9`, signed off at
+`fb19959` and `c1b365d`).
 
-- `rnea_tile` (3 lanes): 26 checks pass. Routed with no router marker
-  (1 h 18 min on 8 threads) and taken as routed (`TILE_LAST=final`). Setup
-  +28.2 ps at SS, hold +8.0 ps at FF, clock slew 51.2 ps at TT, signal slew
-  234.4 ps at most, IR drop 0.26% (VDD) and 0.25% (VSS).
-- `rbd_grad`: routed on early views of the tile's global route (0 markers
-  after 1 h 29 min on 6 threads), then repaired on the signed-off tile's
-  views (`make top-eco`: 11 slew drivers and 4 early clock leaves swapped
-  in Vt, 4 slew and 5 hold buffers) and routed again from its global
-  routes (1 h 20 min, 0 markers); taken at that stage (`TOP_LAST=eco`).
-  28 checks pass: setup +14.8 ps at SS, hold +6.5 ps at FF, signal slew
-  307.6 ps, port skew 23.0 ps, clock slew 56.2 ps at TT, DRC, LVS, IR (VDD
-  1.73%, VSS 2.11%), levels, mutants 28 of 30, gatesim 22 of 22.
-- Open: the tile's Liberty output hold is up to 21.0 ps optimistic at SS
-  (`write_timing_model` writes only the late clock-to-output arc), which the
-  flat timing check answers by timing the tiles' netlists. `signoff/pending`
-  lists it with its figures.
+Since release 1.0, at `3a0eb6a`:
+- The tile's Liberty views carry early clock-to-output arcs
+  (`flow/common/early_arcs.tcl`). On release 1.0's routed tile the Liberty
+  check now matches every port's setup and hold to the tile's extracted
+  timing at SS, TT and FF (it was up to 21.0 ps optimistic on output hold),
+  and the top's timing sign-off on release 1.0's layout with the new views
+  gives the same figures (setup +14.8 ps at SS, hold +6.5 ps at FF). The
+  pending list is empty.
+- `make -j2 signoff` rebuilds both levels from an empty build folder in one
+  command, the top's back end beside the tile's detailed route. A run from
+  a fresh clone of `3a0eb6a` (`runs/release_1.0.1.rst`) reproduced every
+  stage of release 1.0 through the top's last repair, whose repair list
+  (11 SLVT drivers, 4 clock leaves to RVT, 4 slew and 5 hold buffers) is
+  release 1.0's; its sign-off was still to come when this was written.
+- Known weaknesses, none of them a failed check: the top's back end is
+  built on early tile views that keep write_timing_model's one late
+  clock-to-output arc (the last repair and sign-off take the routed views
+  with early arcs); the five SRAMs are empty cells in the GDS and their
+  power and timing are the kit's estimates (`doc/integration.rst`); the
+  tile views' setup and hold checks carry no OCV derate, which the top's
+  last repair answers with 15 ps more hold at the tiles' clock pins and the
+  flat timing check answers in full.
 
 ## Targets and results
 
@@ -67,14 +71,18 @@ those of the runs at `fa66eb0` and `3655df9` named in the table below
 | IR drop | 2.5% top, 0.5% tile | top VDD 1.73%, VSS 2.11%; tile 0.26%, 0.25% | signoff `ir` |
 | DRC, LVS | clean | tile passes both; top passes both | signoff `drc`, `lvs` |
 
-## Release 1.0
+## Releases
 
 Release 1.0 (tag `v1.0`, commit `c1b365d`) is the block of the release run
 `runs/release_1.0.rst`: `make signoff` at `fb19959` gave `SIGNOFF PASS` at
 both levels with every own check passing, and `signoff run --release` at
-`c1b365d`, whose flow inputs are the same, passed at both levels. `make
-handoff` builds its views in `build/handoff/` and stops on the one open
-item, the tile's Liberty output hold.
+`c1b365d`, whose flow inputs are the same, passed at both levels. Its tile
+Liberty views were up to 21.0 ps optimistic on output hold.
+
+Release 1.0.1 is to be the block of the run `make -j2 signoff
+SIGNOFF_ARGS="-j 14 --release"` from a fresh clone of `3a0eb6a` with an
+empty build folder (`runs/release_1.0.1.rst`); it is not tagged until that
+run passes.
 
 ## Layout of the repository
 
@@ -88,7 +96,7 @@ item, the tile's Liberty output hold.
 | `constraints/` | SDC of each level and mode |
 | `flow/` | the physical-design flow: a small Tcl library and one folder a level |
 | `scripts/` | own checks: floorplan and scan targets, four-state reset simulation |
-| `signoff/` | sign-off configuration of each level, the locked limits and the pending list |
+| `signoff/` | sign-off configuration of each level and the locked limits (no item is pending) |
 | `runs/` | table of runs, a record of each run that decided something, pictures |
 
 ## Tools
@@ -105,17 +113,24 @@ tests, the four-state reset check, `signoff run --only lock,design,bench,coverag
 at both levels, the tile's flow through global placement with its
 checks, and `signoff run --early` at both levels.
 
-`make help` lists the flow targets. `make signoff` rebuilds every level from
-a clean checkout to GDS and runs the whole sign-off and then `make -k checks`
-(clock tree, flat timing, SLVT share, channels and utilization, scan shift).
+`make help` lists the flow targets. `make -j2 signoff` rebuilds both
+levels from a clean checkout and an empty build folder to GDS, runs the
+whole sign-off at each level and then `make -k checks` (clock tree, flat
+timing, SLVT share, channels and utilization, scan shift); with `-j2` the
+top's back end runs beside the tile's detailed route. From empty, on 15 cores
+(8 threads for the tile, 6 for the top, `runs/release_1.0.1.rst`), the top's
+last repair began 2 h 16 min in and takes about 2 h, and sign-off and the
+own checks take about an hour more; most of it is the top's detailed route, its last
+repair (which routes the whole top again) and the two sign-off runs. `make
+signoff SIGNOFF_ARGS=...` passes options such as `-j 14`, `--record` or
+`--release` to both sign-off runs. Stages are stamped by the content of
+their inputs, with paths relative to the checkout, so a build folder is
+reused from any checkout of the same content.
+
 The tile is taken as routed (`TILE_LAST=final`); `make tile-eco` and
 `TILE_LAST=eco` remain for a repair. The top is built on early views of the
-tile's global route, which lets it run beside the tile's detailed route,
-and its last repair (`make top-eco`, `TOP_LAST=eco`) takes the routed
-tile's views and routes the whole top again from its global routes. The
-tile takes about 2 hours to its views on 8 threads, most of it in detailed
-routing, and the top about 3 hours to stage final on 6 and 1.5 more for its
-last repair. `make signoff SIGNOFF_ARGS=...` passes options such as
-`--record` to both sign-off runs. `make handoff`
-collects the hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC, timing
-reports and the Liberty check) in `build/handoff/`.
+tile's global route, and its last repair (`make top-eco`, `TOP_LAST=eco`)
+takes the routed tile's views and routes the whole top again from its
+global routes. `make handoff` collects the hand-off views (GDS, LEF,
+Liberty, netlists, SPEF, SDC, timing reports and the Liberty check) in
+`build/handoff/` and fails if the Liberty check fails at any corner.
