@@ -297,6 +297,15 @@ from back end 1 on).
      - 0 router markers
      - 4,639
 
+   * - release 1.0.1, both levels from an empty build folder (`release_1.0.1.rst`_)
+     - rbd_grad last repair, final (flow report)
+     - 16.6
+     - 0
+     - 6.5
+     - 0
+     - 0 router markers
+     - 4,639
+
 .. _trial_placement.rst: trial_placement.rst
 .. _rnea_tile_backend_1.rst: rnea_tile_backend_1.rst
 .. _rbd_grad_backend_1.rst: rbd_grad_backend_1.rst
@@ -308,6 +317,7 @@ from back end 1 on).
 .. _rbd_grad_backend_4.rst: rbd_grad_backend_4.rst
 .. _rnea_tile_backend_5.rst: rnea_tile_backend_5.rst
 .. _rbd_grad_backend_5.rst: rbd_grad_backend_5.rst
+.. _release_1.0.1.rst: release_1.0.1.rst
 
 The layout picture of the tile (``rnea_tile_layout.png``) is drawn by ``make
 tile-image`` from the GDS of the routed tile of back end 5 (stage final);

@@ -16,7 +16,7 @@ folder ran::
 
     make -j2 signoff SIGNOFF_ARGS="-j 14 --release"
 
-on the 15-core machine, from 22:16 UTC; at 01:50 the top's last repair was still routing. With ``-j2`` the
+on the 15-core machine, from 22:16 to 02:48 UTC (4 h 32 min), and ended with exit code 0. With ``-j2`` the
 tile (8 threads) and the top (6 threads) were built side by side once the
 tile's global route had given the top its early views. Times are from the
 stage outputs' dates in the build folder:
@@ -35,12 +35,13 @@ final, GDS, timing reports     rnea_tile     23:55:24      2 min
 views (SS, TT, FF)             rnea_tile     00:00:00      5 min
 detailed route                 rbd_grad      00:25:51      1 h 29 min
 final, GDS with the tile's     rbd_grad      00:31:53      6 min
-last repair (route again)      rbd_grad      not yet       
-sign-off, both levels          both          not yet        
-own checks                     both          not yet        
+last repair (route again)      rbd_grad      02:12:48      1 h 41 min
+sign-off, --release            rnea_tile     02:17:35      5 min
+sign-off, --release            rbd_grad      02:40:55      23 min
+own checks (make -k checks)    both          02:47:56      7 min
 =============================  ============  ============  ==========
 
-Every stage up to the top's final database gave the same reports as release
+Every stage gave the same reports as release
 1.0's build (the placement reports, scan chain lists and the global route's
 repair tables are equal; the synthesized netlists differ only in the source
 paths of their attributes). The top's last repair made release 1.0's repair
@@ -57,12 +58,59 @@ folder.
 Verdicts
 --------
 
-Not yet: the sign-off runs start once the top's last repair is written.
+==========================  ==============================================
+item                        result
+==========================  ==============================================
+``rnea_tile`` sign-off      ``SIGNOFF PASS`` with ``--release``: 28 passed;
+                            not applicable: frozen, macros, antenna,
+                            rebuilt, levels, faults
+``rbd_grad`` sign-off       ``SIGNOFF PASS`` with ``--release``: 30 passed;
+                            not applicable: frozen, antenna, rebuilt,
+                            faults
+tile clock tree             insertion 255.1 ps at SS, skew 35.2 / 28.4 /
+                            28.7 ps at SS / TT / FF: PASS
+tile flat timing            SS and FF: PASS
+tile SLVT share             1.1% of 42,474 cells: PASS
+tile scan shift             2 chains: PASS
+top clock tree              insertion 551.6 ps at SS, block skew 96.1 /
+                            78.5 / 74.6 ps at SS / TT / FF: PASS
+top flat timing             setup +19.4 ps and hold +13.9 ps at SS, hold
+                            +5.4 ps at FF; 24 accumulate loops: PASS
+top SLVT share              10.4% of 32,850 cells: PASS
+channels, utilization       11.664 um, 57.9% at RTL freeze: PASS
+top scan shift              19 chains: PASS
+==========================  ==============================================
+
+A verdict counts the checks that passed and names those that had nothing to
+judge; the README counts them the same way. Release 1.0's runs counted 26
+and 29 because they ran with ``--record`` (record had nothing to compare)
+and, at the tile, without the die-area goal; its ``--release`` runs counted
+27 and 30.
 
 Against release 1.0
 -------------------
 
-Every stage that had finished gave release 1.0's results (see above).
+The record checks (``--release``) compared every main figure with
+``runs/signoff.csv``, release 1.0's, and passed; the file is unchanged.
+
+======================  ================  ================
+figure                  release 1.0       release 1.0.1
+======================  ================  ================
+tile setup, hold        +28.2, +8.0 ps    +28.2, +8.0 ps
+tile cell area          5,802.7 um2       5,802.7 um2
+tile power              10.54 mW          10.54 mW
+top setup, hold         +14.8, +6.5 ps    +14.8, +6.5 ps
+top cell area           4,639.3 um2       4,639.3 um2
+top wire length         322,708 um        322,708 um
+top power               140.4 mW          140.4 mW
+insertion, block skew   551.6, 96.1 ps    551.6, 96.1 ps
+flat hold at FF         +5.4 ps           +5.4 ps
+======================  ================  ================
+
+The layout is release 1.0's; only the tile's Liberty views differ, by their
+early arcs. With them, the top's worst hold path at FF is tile 2's output
+to the top's ``tau[51]`` register at +6.6 ps (above +9.3 ps on the old
+views), beside the design's worst, +6.5 ps, which is unchanged.
 
 Tile views and hand-off
 -----------------------
@@ -79,12 +127,12 @@ hold from the early tables; the ``sdf_cond`` label alone kept the late arc for
 setup and the early one for hold (each tried on ``scan_out[0]`` with the
 early tables 20 ps lower).
 
-On release 1.0's routed tile, whose views are byte for byte those of this
-run, the Liberty check (``scripts/liberty_check.py``, as ``make handoff``
-runs it) passes at each corner: input setup, input hold, output setup and
-output hold all match the tile's own extracted timing within 0.1 ps at SS,
-TT and FF (before: output hold up to 21.0 ps optimistic at SS, 13.9 ps at
-TT, 10.5 ps at FF).
+``make handoff`` in the clone after the run took 2 minutes, wrote 111 files
+and the manifest, and passed the Liberty check at every corner: input
+setup, input hold, output setup and output hold match the tile's own
+extracted timing within 0.1 ps at SS, TT and FF (180 ports each; before:
+output hold up to 21.0 ps optimistic at SS, 13.9 ps at TT, 10.5 ps at
+FF).
 
 Before the rebuild, the top's timing sign-off (``signoff run --only
 timing``) on release 1.0's layout with these views gave the same figures as

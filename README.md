@@ -16,27 +16,31 @@ shows the tile.
 
 ## Status
 
-**Both levels are signed off in release 1.0 (`SIGNOFF PASS` for
-`rnea_tile` and `rbd_grad`, every own check passing, `runs/release_1.0.rst`);
-release 1.0.1 is being rebuilt from an empty build folder and is not yet
-signed off or tagged.** The figures below are release 1.0's (the tile of
-back end 5 from `6e57df0`, the top repaired at `3655df9`, signed off at
-`fb19959` and `c1b365d`).
+**Both levels are signed off: `SIGNOFF PASS` for `rnea_tile` and for
+`rbd_grad` with the release bars, and every own check passes,** in the run
+of release 1.0.1 (`runs/release_1.0.1.rst`): one command, `make -j2 signoff
+SIGNOFF_ARGS="-j 14 --release"`, in a fresh clone of `3a0eb6a` with an
+empty build folder, rebuilt both levels and signed them off in 4 h 32 min
+on 15 cores. Every figure below comes from that run. Each verdict counts
+the checks that passed and names those with nothing to judge; nothing is
+pending.
 
-Since release 1.0, at `3a0eb6a`:
-- The tile's Liberty views carry early clock-to-output arcs
-  (`flow/common/early_arcs.tcl`). On release 1.0's routed tile the Liberty
-  check now matches every port's setup and hold to the tile's extracted
-  timing at SS, TT and FF (it was up to 21.0 ps optimistic on output hold),
-  and the top's timing sign-off on release 1.0's layout with the new views
-  gives the same figures (setup +14.8 ps at SS, hold +6.5 ps at FF). The
-  pending list is empty.
-- `make -j2 signoff` rebuilds both levels from an empty build folder in one
-  command, the top's back end beside the tile's detailed route. A run from
-  a fresh clone of `3a0eb6a` (`runs/release_1.0.1.rst`) reproduced every
-  stage of release 1.0 through the top's last repair, whose repair list
-  (11 SLVT drivers, 4 clock leaves to RVT, 4 slew and 5 hold buffers) is
-  release 1.0's; its sign-off was still to come when this was written.
+- `rnea_tile` (3 lanes): 28 checks passed, 6 not applicable (frozen,
+  macros, antenna, rebuilt, levels, faults). Routed with no router marker
+  and taken as routed (`TILE_LAST=final`). Setup +28.2 ps at SS, hold
+  +8.0 ps at FF, clock slew 51.2 ps at TT, signal slew 234.4 ps at most, IR
+  drop 0.26% (VDD) and 0.25% (VSS). Its Liberty views carry early
+  clock-to-output arcs, and `make handoff`'s Liberty check matches every
+  port's setup and hold to the tile's extracted timing at SS, TT and FF.
+- `rbd_grad`: 30 checks passed, 4 not applicable (frozen, antenna,
+  rebuilt, faults). Routed on early views of the tile's global route (0
+  markers), then repaired on the routed tile's views (`make top-eco`: 11
+  slew drivers to SLVT, the 4 earliest clock leaves to RVT, 4 slew and 5
+  hold buffers) and routed again from its global routes (0 markers); taken
+  at that stage (`TOP_LAST=eco`). Setup +14.8 ps at SS, hold +6.5 ps at FF,
+  signal slew 307.6 ps, port skew 23.0 ps, clock slew 56.2 ps at TT, DRC,
+  LVS, IR (VDD 1.73%, VSS 2.11%), levels, mutants 28 of 30, gatesim 22 of
+  22, record (the figures of `runs/signoff.csv`).
 - Known weaknesses, none of them a failed check: the top's back end is
   built on early tile views that keep write_timing_model's one late
   clock-to-output arc (the last repair and sign-off take the routed views
@@ -54,8 +58,8 @@ Since release 1.0, at `3a0eb6a`:
 | 32-knot horizon | at most 63,360 cycles | 61,758 | top bench `workload` |
 | results | bit-exact to the model | 8 tile and 15 top runs pass on RTL; the tile's 10 and the top's 22 gate-level runs pass | signoff `bench`, `gatesim` |
 | recursion bound | at most 7 cycles | 6 on 29 marked loads, 7 on one; 7 at most over 288 loads measured | RTL assertion, `make recursion-report` (tile bench test `extremes`) |
-| setup at SS, 5% OCV, 28 ps | slack at least 0 | tile +28.2 ps; top +14.8 ps | sign-off runs at `fa66eb0` and `3655df9` |
-| hold at SS and FF | slack at least 0 | tile +8.0 ps at FF; top +6.5 ps at FF | sign-off runs at `fa66eb0` and `3655df9` |
+| setup at SS, 5% OCV, 28 ps | slack at least 0 | tile +28.2 ps; top +14.8 ps | release 1.0.1 run at `3a0eb6a` |
+| hold at SS and FF | slack at least 0 | tile +8.0 ps at FF; top +6.5 ps at FF | release 1.0.1 run at `3a0eb6a` |
 | port skew | at most 46.9 ps | tile 18.5 ps; top 23.0 ps | signoff `clocks` |
 | clock slew | at most 60 ps at TT | tile 51.2 ps; top 56.2 ps | signoff `clocks` |
 | signal slew | at most 320 ps | tile 234.4 ps; top 307.6 ps | signoff `electrical` |
@@ -73,16 +77,20 @@ Since release 1.0, at `3a0eb6a`:
 
 ## Releases
 
-Release 1.0 (tag `v1.0`, commit `c1b365d`) is the block of the release run
-`runs/release_1.0.rst`: `make signoff` at `fb19959` gave `SIGNOFF PASS` at
-both levels with every own check passing, and `signoff run --release` at
-`c1b365d`, whose flow inputs are the same, passed at both levels. Its tile
-Liberty views were up to 21.0 ps optimistic on output hold.
+Release 1.0.1 (tag `v1.0.1`, commit `3a0eb6a`) is the block of the run
+`runs/release_1.0.1.rst`: from a fresh clone with an empty build folder,
+`make -j2 signoff SIGNOFF_ARGS="-j 14 --release"` rebuilt both levels in
+one command, gave `SIGNOFF PASS` at both with the release bars (their record
+checks compare the figures of `runs/signoff.csv`), and every own check
+passed; `make handoff` then wrote every view and passed the Liberty check at
+SS, TT and FF. Against release 1.0 it changes no RTL and no layout step, and
+its layout gave release 1.0's figures: the tile's Liberty views gain early
+clock-to-output arcs, the build runs from an empty folder in one parallel
+make, and the locked limits gain the die-area goals.
 
-Release 1.0.1 is to be the block of the run `make -j2 signoff
-SIGNOFF_ARGS="-j 14 --release"` from a fresh clone of `3a0eb6a` with an
-empty build folder (`runs/release_1.0.1.rst`); it is not tagged until that
-run passes.
+Release 1.0 (tag `v1.0`, commit `c1b365d`, `runs/release_1.0.rst`) was
+signed off on stages built step by step in the build folder, with the
+tile's Liberty output hold up to 21.0 ps optimistic.
 
 ## Layout of the repository
 
@@ -117,10 +125,9 @@ checks, and `signoff run --early` at both levels.
 levels from a clean checkout and an empty build folder to GDS, runs the
 whole sign-off at each level and then `make -k checks` (clock tree, flat
 timing, SLVT share, channels and utilization, scan shift); with `-j2` the
-top's back end runs beside the tile's detailed route. From empty, on 15 cores
-(8 threads for the tile, 6 for the top, `runs/release_1.0.1.rst`), the top's
-last repair began 2 h 16 min in and takes about 2 h, and sign-off and the
-own checks take about an hour more; most of it is the top's detailed route, its last
+top's back end runs beside the tile's detailed route. From empty it took
+4 h 32 min on 15 cores (8 threads for the tile, 6 for the top,
+`runs/release_1.0.1.rst`); most of it is the top's detailed route, its last
 repair (which routes the whole top again) and the two sign-off runs. `make
 signoff SIGNOFF_ARGS=...` passes options such as `-j 14`, `--record` or
 `--release` to both sign-off runs. Stages are stamped by the content of
