@@ -44,8 +44,11 @@ pending.
 - Known weaknesses, none of them a failed check: the top's back end is
   built on early tile views that keep write_timing_model's one late
   clock-to-output arc (the last repair and sign-off take the routed views
-  with early arcs); the five SRAMs are empty cells in the GDS and their
-  power and timing are the kit's estimates (`doc/integration.rst`); the
+  with early arcs); the kit ships no layout for its memories, so the five
+  SRAMs (`fakeram_256x128` twice, `fakeram_256x64` twice, `fakeram7_128x64`)
+  are empty cells in the GDS, which the SoC's memory layouts replace before
+  the chip's DRC and LVS, and their power and timing are the kit's
+  estimates (`doc/integration.rst`); the
   tile views' setup and hold checks carry no OCV derate, which the top's
   last repair answers with 15 ps more hold at the tiles' clock pins and the
   flat timing check answers in full.
