@@ -203,6 +203,7 @@ ci-tile: $(TILE_BUILD)/global_place.odb
 	  --synth $(TILE_BUILD)/synth.odb --placed $< --settings $(TILE_CONFIG)
 
 -include flow/rbd_grad/rbd_grad.mk
+-include flow/rbd_grad_eco1/eco1.mk
 -include flow/checks.mk
 
 # continuous integration
@@ -237,40 +238,80 @@ help::
 recursion-report:
 	$(PYTHON) scripts/recursion_report.py
 
-# Sign-off: both levels from a clean checkout to GDS, ECOs included, the
-# whole sign-off command at each level (the tile first, since the top's
-# levels check reads its verdict), then the project's own checks. Every part
-# runs, and the target fails if any of them failed.
-.PHONY: signoff handoff
+# Sign-off: every level from a clean checkout to GDS, ECO 1 included, the
+# sign-off command on the tile, the released top and the top with ECO 1, and
+# the project's own checks on both tops. The tile's sign-off runs beside the
+# top's back end, and the released top's beside ECO 1's stage; each top's
+# sign-off waits for the tile's, since its levels check reads that verdict.
+# Every part runs and leaves its exit code in build/signoff/status/, and the
+# target fails if any of them failed.
+.PHONY: signoff signoff-tile signoff-top signoff-eco1 signoff-checks signoff-checks-eco1 handoff
 help::
-	@echo "  signoff          both levels to GDS, the sign-off command at each level, and the own checks"
+	@echo "  signoff          every level to GDS with ECO 1, the sign-off command at each, and the own checks"
 	@echo "  handoff          the hand-off views in build/handoff/"
 
-# SIGNOFF_ARGS passes more options to both runs, such as --record or -j.
+# SIGNOFF_ARGS passes more options to every run, such as --record or
+# --release. Each run's jobs fit beside what runs at the same time.
 SIGNOFF_ARGS ?=
-signoff: tile-views build/rbd_grad/$(TOP_LAST).odb
-	signoff run signoff/rnea_tile.toml -D stage=$(TILE_LAST) $(SIGNOFF_ARGS) --out build/signoff/rnea_tile; tile=$$?; \
-	signoff run signoff/rbd_grad.toml -D stage=$(TOP_LAST) -D tile_stage=$(TILE_LAST) $(SIGNOFF_ARGS) --out build/signoff/rbd_grad; top=$$?; \
-	$(MAKE) -k checks; checks=$$?; \
-	exit $$((tile | top | checks))
+SIGNOFF_STATUS := build/signoff/status
+SIGNOFF_TILE_JOBS := 8
+SIGNOFF_TOP_JOBS := 8
+SIGNOFF_ECO1_JOBS := 14
+ECO1_CHECKS := TOP_SIGNOFF_DIR=build/signoff/rbd_grad_eco1 CHECKS_TOP_DB=build/rbd_grad_eco1/eco1.odb \
+  CHECKS_TOP_PLACED_DB=build/rbd_grad_eco1/eco1.odb CHECKS_TOP_CHAINS=build/rbd_grad_eco1/scan_chains.txt \
+  CHECKS_WORK=build/checks_eco1
+
+signoff-tile: tile-views
+	mkdir -p $(SIGNOFF_STATUS)
+	signoff run signoff/rnea_tile.toml -D stage=$(TILE_LAST) -j $(SIGNOFF_TILE_JOBS) $(SIGNOFF_ARGS) \
+	  --out build/signoff/rnea_tile; echo $$? > $(SIGNOFF_STATUS)/rnea_tile
+
+signoff-top: signoff-tile build/rbd_grad/$(TOP_LAST).odb
+	signoff run signoff/rbd_grad.toml -D stage=$(TOP_LAST) -D tile_stage=$(TILE_LAST) -j $(SIGNOFF_TOP_JOBS) \
+	  $(SIGNOFF_ARGS) --out build/signoff/rbd_grad; echo $$? > $(SIGNOFF_STATUS)/rbd_grad
+
+signoff-checks: signoff-top
+	$(MAKE) -k checks; echo $$? > $(SIGNOFF_STATUS)/checks
+
+# ECO 1's sign-off takes the whole machine, so it follows the released
+# top's sign-off and checks.
+signoff-eco1: signoff-tile build/rbd_grad_eco1/eco1.odb eco1-synth eco1-source | signoff-checks
+	signoff run signoff/rbd_grad_eco1.toml -D tile_stage=$(TILE_LAST) -j $(SIGNOFF_ECO1_JOBS) $(SIGNOFF_ARGS) \
+	  --out build/signoff/rbd_grad_eco1; echo $$? > $(SIGNOFF_STATUS)/rbd_grad_eco1
+
+signoff-checks-eco1: signoff-eco1
+	$(MAKE) -k checks-top $(ECO1_CHECKS); echo $$? > $(SIGNOFF_STATUS)/checks_eco1
+
+signoff: signoff-tile signoff-top signoff-checks signoff-eco1 signoff-checks-eco1
+	@status=0; for part in rnea_tile rbd_grad checks rbd_grad_eco1 checks_eco1; do \
+	  code=$$(cat $(SIGNOFF_STATUS)/$$part 2>/dev/null || echo missing); echo "signoff: $$part exit $$code"; \
+	  [ "$$code" = 0 ] || status=1; \
+	done; exit $$status
 
 # hand-off views, from the sign-off run's netlists and parasitics
 HANDOFF := build/handoff
 HANDOFF_CHECK_WORK := build/liberty_check
+# top_handoff FOLDER DATABASE SIGNOFF_RUN CHECKS_WORK: a top's views, its
+# flat timing across the hierarchy at SS and FF (every lane's accumulate
+# loop, from the own check on the sign-off run) and its abstract
+top_handoff = mkdir -p $(1)/flat_timing && \
+  cp $(2:.odb=.gds) $(3)/layout/final.v $(3)/parasitics/*.spef constraints/rbd_grad_func.sdc \
+    constraints/rbd_grad_shift.sdc $(1)/ && \
+  rm -rf $(1)/timing && cp -r $(3)/timing $(1)/timing && \
+  for corner in SS FF; do \
+    cp $(4)/timing_rbd_grad/timing_$$corner.log $(4)/timing_rbd_grad/paths_$$corner.rpt $(1)/flat_timing/ || exit 1; \
+  done && \
+  ABSTRACT_DB=$(2) ABSTRACT_LEF=$(1)/rbd_grad.lef openroad -no_splash -exit flow/common/abstract.tcl
+
+# The delivered top is the one with ECO 1 (rbd_grad/); the released top of
+# 1.0.1 stays beside it (rbd_grad_1.0.1/).
 handoff:
-	mkdir -p $(HANDOFF)/rbd_grad $(HANDOFF)/rnea_tile $(HANDOFF_CHECK_WORK)
-	cp build/rbd_grad/$(TOP_LAST).gds build/signoff/rbd_grad/layout/final.v $(HANDOFF)/rbd_grad/
-	cp build/signoff/rbd_grad/parasitics/*.spef constraints/rbd_grad_func.sdc constraints/rbd_grad_shift.sdc $(HANDOFF)/rbd_grad/
-	cp -r build/signoff/rbd_grad/timing $(HANDOFF)/rbd_grad/timing
-	@# flat timing across the hierarchy at SS and FF, every lane's accumulate
-	@# loop, from the own check on the sign-off run (make checks)
-	mkdir -p $(HANDOFF)/rbd_grad/flat_timing
-	for corner in SS FF; do \
-	  cp $(CHECKS_WORK)/timing_rbd_grad/timing_$$corner.log $(CHECKS_WORK)/timing_rbd_grad/paths_$$corner.rpt \
-	    $(HANDOFF)/rbd_grad/flat_timing/ || exit 1; \
-	done
-	ABSTRACT_DB=build/rbd_grad/$(TOP_LAST).odb ABSTRACT_LEF=$(HANDOFF)/rbd_grad/rbd_grad.lef \
-	  openroad -no_splash -exit flow/common/abstract.tcl
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/rnea_tile $(HANDOFF_CHECK_WORK)
+	$(call top_handoff,$(HANDOFF)/rbd_grad,build/rbd_grad_eco1/eco1.odb,build/signoff/rbd_grad_eco1,build/checks_eco1)
+	cp build/rbd_grad_eco1/scan_chains.txt $(HANDOFF)/rbd_grad/
+	$(call top_handoff,$(HANDOFF)/rbd_grad_1.0.1,build/rbd_grad/$(TOP_LAST).odb,build/signoff/rbd_grad,$(CHECKS_WORK))
+	cp build/rbd_grad/scan_chains.txt $(HANDOFF)/rbd_grad_1.0.1/
 	cp $(TILE_BUILD)/views/rnea_tile.lef $(TILE_BUILD)/views/rnea_tile_SS.lib $(TILE_BUILD)/views/rnea_tile_TT.lib \
 	  $(TILE_BUILD)/views/rnea_tile_FF.lib $(HANDOFF)/rnea_tile/
 	cp build/signoff/rnea_tile/layout/final.v build/signoff/rnea_tile/parasitics/*.spef $(HANDOFF)/rnea_tile/
@@ -285,7 +326,8 @@ handoff:
 	( echo "# Generated by make handoff: sha256, bytes, file, source database"; \
 	  echo "commit $$commit $$(test -z "$$tree" && echo clean || echo dirty)"; \
 	  cd $(HANDOFF) && find . -type f ! -name 'MANIFEST.txt*' -printf '%P\n' | LC_ALL=C sort | while read -r file; do \
-	    case $$file in rnea_tile/*) source=build/rnea_tile/$(TILE_LAST).odb ;; *) source=build/rbd_grad/$(TOP_LAST).odb ;; esac; \
+	    case $$file in rnea_tile/*) source=build/rnea_tile/$(TILE_LAST).odb ;; rbd_grad_1.0.1/*) source=build/rbd_grad/$(TOP_LAST).odb ;; \
+      *) source=build/rbd_grad_eco1/eco1.odb ;; esac; \
 	    sum=$$(sha256sum "$$file") && size=$$(stat -c %s "$$file") || exit 1; \
 	    echo "$${sum%% *} $$size $$file $$source"; \
 	  done ) > $(HANDOFF)/MANIFEST.txt.tmp && mv $(HANDOFF)/MANIFEST.txt.tmp $(HANDOFF)/MANIFEST.txt

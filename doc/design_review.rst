@@ -390,3 +390,95 @@ These cases were worked and found consistent:
        595 ps. 50 ps of pin spread plus 40 ps within a tile is 90 ps, 10 ps
        inside 100 ps. 40 ps within a tile is 40 ps inside 80 ps. The sums
        hold, but rows 17 to 19 show that the margins do not.
+
+ECO 1 (port wait counters)
+--------------------------
+
+The change plan for LOAD_WAIT and DRAIN_WAIT was reviewed against the
+requirements, the released RTL, documents and flow records before the
+specification was written. Rows E1 to E6 give what the review found and
+where the fix now stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - With START B pending while horizon A runs, B is taken one cycle after
+       A's end, so counters that restarted at each START held A's counts
+       for a cycle or two, while the status crossing, busy with a counter
+       that changed every cycle, sampled once a round trip (about 70 core
+       cycles). A's counts were lost.
+     - serious
+     - Periods end at each horizon's end. The live counters are copied into
+       snapshots there, and only the snapshots cross, in the status word
+       beside ``horizons done``.
+     - bench ``test=port_waits`` (back-to-back horizons with the next START
+       written while one runs, both snapshots checked after every horizon
+       against the bench's own count at the ports)
+   * - E2
+     - New clock gates hung on leaf nets broke the block's skew. The
+       released window is 455.5 to 551.6 ps at SS against 100 ps, and a gate
+       driving 32 flops adds about 79 ps, so a bank on the latest leaf lands
+       near 616 ps (skew about 160 ps, insertion over 595 ps). A register
+       whose cone holds ``load_valid`` or ``drain_ready`` is a port register
+       and must stay within 46.9 ps of the port mean.
+     - serious
+     - Gates hang beside a released gate of similar load on its clock net,
+       16 flops a gate behind a buffer of that gate's buffer's size. The
+       port conditions are registered once, beside the ports, on the
+       ungated leaf nearest the clock's mean arrival.
+     - own check ``check-clock-top`` and signoff ``clocks`` on the ECO's
+       database
+   * - E3
+     - The planned route step had already failed on this database: the
+       released last repair touched 12 nets, a detailed route that kept the
+       other wires left 1,714 and then 1,599 markers and stopped on
+       DRT-1231, and only a full re-route of all 33,231 nets passed, which
+       would count every net as rerouted against the 2,500 target.
+     - serious
+     - New cells go in free sites. The wires of the nets that cross the new
+       pins go with the touched nets', and at each DRT-1231 pin the wires of
+       the nets there are removed and routed again. The method is tried on
+       the released database before the ECO's run.
+     - the ECO's route record (markers each pass, nets rerouted) and
+       signoff ``frozen`` (``nets_rerouted``)
+   * - E4
+     - "Exact after one round trip" was too short: a send that leaves just
+       before the last change makes the final word land up to about 9 ring
+       cycles and 5 core cycles later.
+     - minor
+     - The interface gives the bound in ``ring_clk`` edges with the
+       synchronizers counted (the 10th edge after the horizon's end), and
+       with snapshots the word changes once a horizon.
+     - bench ``test=port_waits`` (reads at the bound and one cycle before)
+   * - E5
+     - After ``core_rst_n`` alone the ring still showed the old counts,
+       since the ring side's copy clears only on the ring reset.
+     - minor
+     - Stated in the interface, as for STATUS's counters: the ring side
+       keeps its copies until the resend after the core reset.
+     - bench ``test=port_waits`` (each reset alone and both, reads during
+       and after)
+   * - E6
+     - LOAD_WAIT counted the load port's own rhythm: ``load_ready`` is low
+       in the check cycle after each header and in the cycle after each data
+       beat, so a load with no contention counts one cycle a header and a
+       beat.
+     - minor
+     - Stated in the interface, with the count for a load of n beats.
+     - bench ``test=port_waits`` (contention-free load against that floor)
+
+The review also worked these cases and found them sound: the crossing's
+width and the configuration crossing's ``taken`` bit, the START handshake
+beside the crossing, torn words and resets in mid-transfer, saturation over
+a 3-lane horizon, shift mode (the first run after a shift starts with a
+reset), the crossing's constraint bound, the ECO's own sign-off
+configuration under the locked limits, the [frozen] items that change by
+design (logic, netlist, clock tree), equivalence with clock gates and scan,
+the power allowance and the cell estimate.

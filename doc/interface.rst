@@ -117,12 +117,23 @@ register    access  reset     fields
                               [23:16] loads done, [24] ``LOAD_REJECT``
 0x04 ERROR  RW1C    0         [0] ``K_RANGE``, [1] ``START_PENDING``,
                               [2] ``RING_FRAME``, [3] ``CONFIG_RANGE``
+0x05        RO      0         [15:0] ``core_clk`` cycles with ``load_valid`` 1
+LOAD_WAIT                     and ``load_ready`` 0 over the last completed
+                              period (see Port wait counters)
+0x06        RO      0         [15:0] ``core_clk`` cycles with ``drain_valid`` 1
+DRAIN_WAIT                    and ``drain_ready`` 0 over the last completed
+                              period (see Port wait counters)
 0x10+p K    RW      8         [3:0] k of input p, p = 0 to 13
 ==========  ======  ========  ===================================================
 
 A write of k outside 1 to 12, or of N outside 1 to 32, is ignored and sets
-``K_RANGE`` or ``CONFIG_RANGE``. Unused bits read 0, and a register that is not
-listed reads 0 and ignores writes.
+``K_RANGE`` or ``CONFIG_RANGE``. Unused bits read 0, a write to a read-only
+register is ignored, and a register that is not listed reads 0 and ignores
+writes.
+
+LOAD_WAIT and DRAIN_WAIT are in the block from release 1.1 on (ECO 1).
+Releases 1.0 and 1.0.1 lack them: there 0x05 and 0x06 are unlisted
+registers and read 0.
 
 Starting a horizon
 ------------------
@@ -136,8 +147,101 @@ pending bit then falls and ``busy`` rises in the status. ``busy`` falls and
 written.
 
 The status crosses to the ring whenever it changes, and once after either
-reset ends. The crossing's hold registers have no reset and load only while
-the crossing is idle.
+reset ends. From release 1.1 the crossing's word also carries the two port
+wait snapshots (see Port wait counters). The crossing's hold registers have
+no reset and load only while the crossing is idle.
+
+Port wait counters
+------------------
+
+From release 1.1 on, the block counts how long each core port holds its
+partner back, so that the SoC's firmware can size its drain scheduling.
+
+A *wait cycle* of the load port is a ``core_clk`` cycle at whose closing
+rising edge ``load_valid`` is 1 and ``load_ready`` is 0: the sender offers a
+beat that the block does not take. A wait cycle of the drain port is one at
+whose closing edge ``drain_valid`` is 1 and ``drain_ready`` is 0: the block
+offers a word that the receiver does not take. ``load_ready`` and
+``drain_valid`` are taken as the partner sees them on the ports.
+
+*Periods.* A horizon ends at the rising edge of ``core_clk`` at which
+``horizons done`` increments, as its last Jacobian word is written. A period holds the rising edges from the end of one horizon
+(that edge included) to the end of the next (that edge excluded). The first
+period after a core reset starts at the first rising edge at which the core
+is out of reset: the sixth rising edge of ``core_clk`` after ``core_rst_n``
+rises, or the seventh when the reset synchronizer takes the rise an edge
+late. That is one edge before ``load_ready`` can first be 1, so a sender that
+holds ``load_valid`` at 1 through the end of the reset sees one wait cycle
+there. No wait cycle is counted while the core is in reset.
+
+*Counting, snapshot and restart.* Each port's wait condition is registered
+beside the port at the edge that closes the cycle, and a live counter adds it
+at the next edge. At the edge that ends a horizon, the live counter's count
+together with the condition registered at the edge before, that is every wait
+cycle of the period, is copied into the port's snapshot, and the live counter
+restarts from 0, so the wait cycle closed by the ending edge itself is the
+first of the next period. LOAD_WAIT and DRAIN_WAIT read the snapshots: each
+changes once a horizon, at its end, and holds the count of the last completed
+period. A period with more than 65,535 wait cycles reads 0xFFFF: the live
+counter stops there and the snapshot keeps it.
+
+*What is counted.*
+
+* A horizon's drain waits continue after its end: its last knots are drained
+  after its last Jacobian word is written, so their drain waits fall in the
+  next period, whose end closes them.
+* ``load_ready`` is 0 in the cycle after each header taken (the header
+  check) and in the cycle after each data beat written (the second word of
+  the beat). A sender that keeps ``load_valid`` at 1 therefore sees one wait
+  cycle a header and one a written data beat even with no contention: a load
+  of n data beats offered back to back counts n + 1 when the next header is
+  offered in the cycle after its last beat, and n when ``load_valid`` is 0
+  then. The beats of a rejected header are dropped without a wait, so such a
+  load counts the header's one.
+* Data beats held back while a horizon reads their memory, and any cycle in
+  which the drain receiver holds ``drain_ready`` at 0 on an offered word, add
+  to the counts one a cycle.
+
+*Reading.* The snapshots cross to the ring inside the status word, beside
+``horizons done``, so the ring side takes the new counts and the new
+``horizons done`` in the same transfer, and a read never returns a mix of
+two periods. With the clocks at their ``func`` periods, a read of LOAD_WAIT,
+DRAIN_WAIT or STATUS whose register byte ``ring_clk`` takes at the 10th
+rising edge after the end of a horizon, or later, returns that horizon's
+values. The node samples the register one edge after it takes the register
+byte. The bound covers a transfer that left with the old word at the
+horizon's end: its request reaches the ring side in two or three
+``ring_clk`` edges (three when the first synchronizer flop takes it late),
+the word lands and the acknowledge rises at the next edge, each return to the
+core takes at most four ``core_clk`` cycles, less than a ``ring_clk`` cycle,
+and the request's fall and the new word's request each take two more edges
+before the new word lands, at the latest at the 10th edge. A read taken
+earlier returns the new values or those of the period before. Until the first
+horizon after a core reset ends, both registers read 0.
+
+*Resets.*
+
+=========================  ============================================================
+reset                      effect on LOAD_WAIT and DRAIN_WAIT
+=========================  ============================================================
+``core_rst_n`` alone       clears both live counters, both snapshots and both
+                           registered conditions while the core is in reset; nothing
+                           is counted then. The ring side keeps its old copies, as it
+                           keeps STATUS's counts, so reads during the reset return the
+                           last counts, until the resend after the reset ends brings
+                           0. A read whose register byte ``ring_clk`` takes at the 8th
+                           rising edge after ``core_rst_n`` rises, or later, returns 0;
+                           one before it returns the old counts or 0. The first period
+                           starts when the core leaves reset (see Periods).
+``ring_rst_n`` alone       returns the ring side's copies to 0 and leaves the core's
+                           counters and snapshots as they are: the counting goes on.
+                           The resend after the reset ends brings the snapshots back.
+                           A read whose register byte ``ring_clk`` takes at the 8th
+                           rising edge after ``ring_rst_n`` rises, or later, returns
+                           them; one before it returns them or 0.
+both                       both of the above: everything is 0, and the first period
+                           starts when the core leaves reset.
+=========================  ============================================================
 
 Where requests meet
 -------------------
@@ -173,7 +277,8 @@ crossing.
 reset                      effect
 =========================  ============================================================
 ``core_rst_n`` alone       aborts a running horizon, drops undrained Jacobians and an
-                           open load, clears the core's status counters and the
+                           open load, clears the core's status counters (and, from
+                           release 1.1, the port wait counters) and the
                            crossing's request and acknowledge on both sides. The ring
                            registers, the k table and the memories' contents are kept.
                            A pending start is dropped.

@@ -1,0 +1,119 @@
+# rbd_grad_eco1: the top with ECO 1 (port wait counters), a functional ECO on
+# the released top's routed database after its last repair
+
+# The released RTL and benches stay as they are; ECO 1's change is a patch
+# applied to a copy in the build folder, from which its synthesis, design
+# file (eco/design.json) and benches are taken.
+ECO1_SOURCE := build/eco1
+ECO1_PATCH := eco/eco1.patch
+ECO1_SOURCE_INPUTS := $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv) $(ECO1_PATCH)
+ECO1_SOURCE_FILES := $(shell $(PYTHON) -c "import json; d = json.load(open('eco/design.json')); \
+  print(' '.join(d['files'] + d['bench']['files']))")
+
+.PHONY: eco1-source
+help::
+	@echo "make eco1-source        released RTL and benches with ECO 1's patch  build/eco1/rtl, tb"
+eco1-source: $(ECO1_SOURCE_FILES)
+
+$(ECO1_SOURCE)/source.stamp: $(ECO1_SOURCE_INPUTS) FORCE
+	$(call stamp,$@,$(ECO1_SOURCE_INPUTS))
+
+$(ECO1_SOURCE_FILES) &: $(ECO1_SOURCE)/source.stamp
+	rm -rf $(ECO1_SOURCE)/rtl $(ECO1_SOURCE)/tb
+	mkdir -p $(ECO1_SOURCE)
+	cp -r rtl tb $(ECO1_SOURCE)/
+	patch -d $(ECO1_SOURCE) -p1 --no-backup-if-mismatch --quiet < $(ECO1_PATCH)
+	touch $(ECO1_SOURCE_FILES)
+
+# Synthesis of the patched RTL by the top's own script and settings, for
+# sign-off's equivalence check of the ECO's netlist
+ECO1_NAME := rbd_grad
+ECO1_CONFIG := $(TOP_CONFIG)
+ECO1_BUILD := $(ECO1_SOURCE)
+ECO1_THREADS := $(TOP_THREADS)
+# the top's RTL files in the patched copy, with the new unit
+ECO1_RTL := $(patsubst rtl/%,$(ECO1_SOURCE)/rtl/%,$(TOP_RTL)) $(ECO1_SOURCE)/rtl/port_wait.sv
+ECO1_SYNTH_INPUTS := $(ECO1_RTL) constraints/rbd_grad_func.sdc $(TOP_TILE_VIEWS) $(TOP_CONFIG) flow/common/orfs.mk
+ECO1_RESULTS := $(call orfs_results,ECO1)
+
+.PHONY: eco1-synth
+help::
+	@echo "make eco1-synth         the patched RTL through the top's synthesis  build/eco1/synth.v"
+eco1-synth: $(ECO1_SOURCE)/synth.v
+
+$(ECO1_SOURCE)/synth.stamp: $(ECO1_SYNTH_INPUTS) FORCE
+	$(call stamp,$@,$(ECO1_SYNTH_INPUTS),$(ECO1_RTL) $(TILE_VIEWS) $(ASAP7_DONT_USE) $(ECO1_THREADS))
+
+$(ECO1_SOURCE)/synth.v: $(ECO1_SOURCE)/synth.stamp
+	$(call orfs,ECO1,do-yosys-canonicalize do-yosys do-1_synth,TOP_RTL='$(abspath $(ECO1_RTL))' \
+	  TILE_VIEWS=$(abspath $(TILE_VIEWS)) TILE_CLOCK=$(abspath $(TILE_CLOCK)))
+	cp $(ECO1_RESULTS)/1_2_yosys.v $@
+
+# ECO 1's grafted logic: graft.sv around the patched port_wait, synthesized
+# by the top's script and settings, then flattened into the cell list that
+# the ECO stage reads
+GRAFT_NAME := eco1_graft
+GRAFT_CONFIG := flow/rbd_grad_eco1/graft.mk
+GRAFT_BUILD := build/rbd_grad_eco1/graft
+GRAFT_THREADS := 2
+GRAFT_RTL := flow/rbd_grad_eco1/graft.sv $(ECO1_SOURCE)/rtl/port_wait.sv $(ECO1_SOURCE)/rtl/clock_gate.sv
+GRAFT_INPUTS := $(GRAFT_RTL) $(GRAFT_CONFIG) flow/rbd_grad_eco1/graft.sdc flow/common/orfs.mk \
+  flow/rbd_grad_eco1/graft_cells.py
+
+.PHONY: eco1-graft
+eco1-graft: $(GRAFT_BUILD)/graft_cells.tcl
+
+$(GRAFT_BUILD)/graft.stamp: $(GRAFT_INPUTS) FORCE
+	$(call stamp,$@,$(GRAFT_INPUTS),$(ASAP7_DONT_USE))
+
+$(GRAFT_BUILD)/graft.v $(GRAFT_BUILD)/graft_cells.tcl &: $(GRAFT_BUILD)/graft.stamp
+	$(call orfs,GRAFT,do-yosys-canonicalize do-yosys do-1_synth,GRAFT_RTL='$(abspath $(GRAFT_RTL))')
+	cp $(call orfs_results,GRAFT)/1_2_yosys.v $(GRAFT_BUILD)/graft.v
+	yosys -q -p 'read_verilog $(GRAFT_BUILD)/graft.v; write_json $(GRAFT_BUILD)/graft.json'
+	$(PYTHON) flow/rbd_grad_eco1/graft_cells.py $(GRAFT_BUILD)/graft.json > $(GRAFT_BUILD)/graft_cells.tcl
+
+# The ECO stage: the released top after its last repair (stage eco), with
+# the graft added, placed, stitched, repaired and routed by eco1.tcl. Its
+# result is the fill stage of an ORFS variant of its own in the ECO's build
+# folder, which then writes the final database and the GDS with the tile's.
+ECO1_STAGE_NAME := rbd_grad
+ECO1_STAGE_CONFIG := $(TOP_BACKEND_CONFIG)
+ECO1_STAGE_BUILD := build/rbd_grad_eco1
+ECO1_STAGE_THREADS := $(TOP_THREADS)
+ECO1_RESULTS_DIR := $(ECO1_STAGE_BUILD)/orfs/results/asap7/rbd_grad/eco1
+ECO1_REPORTS := $(ECO1_STAGE_BUILD)/reports
+ECO1_ORFS = $(call orfs,ECO1_STAGE,$(1),TOP_RTL='$(abspath $(TOP_RTL))' TILE_VIEWS=$(abspath $(ECO_TILE_VIEWS)) \
+  TILE_CLOCK=$(abspath $(TILE_CLOCK)) SCAN_CHAINS=$(CURDIR)/$(TOP_BUILD)/scan_chains.txt \
+  TILE_GDS=$(abspath $(TILE_GDS)) FLOW_VARIANT=eco1 $(2))
+
+# The repair keeps the released last repair's hold margin.
+ECO1_HOLD_MARGIN := $(TOP_ECO_HOLD_MARGIN)
+ECO1_SETTINGS := ECO1_HOLD_MARGIN=$(ECO1_HOLD_MARGIN) $(TOP_ROUTE_SETTINGS)
+ECO1_INPUTS := $(TOP_BUILD)/eco.stamp $(GRAFT_BUILD)/graft.stamp flow/rbd_grad_eco1/eco1.tcl \
+  flow/rbd_grad_eco1/query.tcl flow/rbd_grad_eco1/route.tcl constraints/rbd_grad_flow.sdc \
+  flow/rbd_grad/eco_setup.tcl flow/rbd_grad/final_report.tcl
+
+.PHONY: eco1
+help::
+	@echo "make eco1               ECO 1 on the routed top after its last    build/rbd_grad_eco1/eco1.odb, eco1.gds"
+	@echo "                        repair: cells, scan, repair, route        scan_chains.txt, reports/"
+eco1: $(ECO1_STAGE_BUILD)/eco1.odb
+
+$(ECO1_STAGE_BUILD)/eco1.stamp: $(ECO1_INPUTS) FORCE
+	$(call stamp,$@,$(ECO1_INPUTS),$(ECO_TILE_VIEWS) $(ECO1_SETTINGS))
+
+$(ECO1_STAGE_BUILD)/eco1.odb $(ECO1_STAGE_BUILD)/eco1.gds $(ECO1_STAGE_BUILD)/scan_chains.txt &: $(ECO1_STAGE_BUILD)/eco1.stamp \
+  $(TOP_BUILD)/eco.odb $(GRAFT_BUILD)/graft_cells.tcl $(call view_files,$(ECO_TILE_VIEWS))
+	mkdir -p $(ECO1_RESULTS_DIR) $(ECO1_REPORTS)
+	$(call ECO1_ORFS,run,RUN_SCRIPT=$(CURDIR)/flow/rbd_grad_eco1/eco1.tcl RUN_LOG_NAME_STEM=eco1 \
+	  ECO1_IN=$(CURDIR)/$(TOP_BUILD)/eco.odb ECO1_OUT=$(CURDIR)/$(ECO1_RESULTS_DIR)/6_1_fill.odb \
+	  ECO1_SDC=$(CURDIR)/constraints/rbd_grad_flow.sdc ECO1_SETUP=$(CURDIR)/flow/rbd_grad/eco_setup.tcl \
+	  ECO1_GRAFT=$(CURDIR)/$(GRAFT_BUILD)/graft_cells.tcl ECO1_CHAINS_IN=$(CURDIR)/$(TOP_BUILD)/scan_chains.txt \
+	  ECO1_CHAINS_OUT=$(CURDIR)/$(ECO1_STAGE_BUILD)/scan_chains.txt ECO1_REPORTS=$(CURDIR)/$(ECO1_REPORTS) $(ECO1_SETTINGS))
+	cp $(TOP_RESULTS)/6_1_fill.sdc $(ECO1_RESULTS_DIR)/6_1_fill.sdc
+	$(call ECO1_ORFS,do-6_report do-gds)
+	$(foreach mode,func shift,$(call ECO1_ORFS,run,RUN_SCRIPT=$(CURDIR)/flow/rbd_grad/final_report.tcl \
+	  RUN_LOG_NAME_STEM=eco1_report_$(mode) REPORT_DB=$(CURDIR)/$(ECO1_RESULTS_DIR)/6_final.odb REPORT_MODE=$(mode) \
+	  REPORT_NAME=eco1 TOP_REPORTS=$(CURDIR)/$(ECO1_REPORTS)) &&) true
+	cp $(ECO1_RESULTS_DIR)/6_final.gds $(ECO1_STAGE_BUILD)/eco1.gds
+	cp $(ECO1_RESULTS_DIR)/6_final.odb $(ECO1_STAGE_BUILD)/eco1.odb
