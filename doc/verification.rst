@@ -200,6 +200,83 @@ top 108  status resent over and over with the same      changes only the timing 
                                                         no bound.
 =======  =============================================  ===========================================
 
+Port wait counters (ECO 1)
+--------------------------
+
+From release 1.1 the top bench is the released one with ECO 1's patch
+(``eco/eco1.patch``, applied in ``build/eco1/`` by ``make eco1-source``).
+It was written from the interface document's Port wait counters section
+without reading the change's RTL. The released eleven runs are unchanged
+and pass on the patched RTL, and the ``workload`` run still gives 1,920
+cycles a knot. ``registers`` now checks the unlisted addresses from 0x07,
+and checks that 0x05 and 0x06 read 0 after reset and ignore a write of
+0xFFFFFFFF. One run is added, since the sign-off command allows twelve:
+
+=====================  =========================================================
+run                    what it covers
+=====================  =========================================================
+``port_waits``         contention-free loads against the n + 1 floor (LOAD_WAIT
+                       exactly 89, DRAIN_WAIT 0); three horizons under random
+                       gaps on ``load_valid`` and random ``drain_ready``, with
+                       loads held back across the end; a ring reset alone in
+                       each of ring cycles 1 to 6 after a status transfer;
+                       three back-to-back horizons with the next START written
+                       while one runs; both counters past 65,535 in one period
+                       (0xFFFF); a core reset alone in each of ring cycles 1 to
+                       6 after a status transfer, reads during the reset and at
+                       the first, seventh and eighth ring edge after it; both
+                       resets, then a first-access read and a first period
+=====================  =========================================================
+
+The scan-shift check's limits follow the patched netlist: 5,166 flops of the
+top's own logic for chains 16 and 17, and the 277 flops on ``ring_clk``
+(outside the reset synchronizer) for chain 18, which shifts 342 ring cycles.
+
+The bench logs every wait cycle at the ports by core edge. After each horizon
+it reads LOAD_WAIT, DRAIN_WAIT and STATUS, and looks for one end edge at which
+both of its own counts, saturated at 0xFFFF, equal the registers. The edge
+must lie after the period's start and the START, and no later than one edge
+before the first offer of the horizon's last knot or the first data beat
+that the horizon held back, whichever is earlier. The run takes 6.5 to 8 s,
+and the twelve runs about 23 s together.
+
+In the periods in which every wait falls well before the end (the second
+back-pressure horizon, the contention-free loads and the quiet first periods
+after a core reset) the counts are exact. One read a horizon is placed at
+the 10th ring edge after the bound on the end edge, where the new values are
+required, or at the 9th, where old or new are allowed. Eight reads landed
+exactly on the 10th or 9th edge after the end edge itself.
+
+Checks seen to fail, each on a scratch copy of the bench and then restored:
+the expected load count one high (fails in the quiet periods), the expected
+drain count one low (fails in every period), the read bound moved to the 8th
+ring edge (some reads there return the old value while the crossing is busy)
+and the reset bound moved to the 4th edge (the read returns 0 or no response).
+
+Not checked by the bench:
+
+* The end edge itself is not visible at the ports, so where waits are dense
+  across a horizon's end, an error of one edge in the split between periods
+  (and the rule that the wait at the ending edge belongs to the next period)
+  is absorbed. Sign-off's equivalence check compares the netlist with the
+  patched RTL, not with the specification.
+* The late-synchronizer case of the read bound: RTL simulation never takes a
+  request an edge late, so a bound of 9 and one of 10 can't be told apart.
+* A core reset in every cycle of a horizon-end transfer (the sweeps use
+  load-triggered transfers, in which only ``loads done`` changes; the
+  horizon-end transfer is reset once, by a ring reset).
+* Saturation of one port alone, and a period of exactly 65,535 waits.
+* DRAIN_WAIT is 0 in most first periods after a core reset; only the
+  both-resets period has a nonzero value.
+* The STATUS reads at the bound compare only ``horizons done``.
+
+The mutants of the patched design (default seed) meet both bars. Their
+survivors are the released top's 5, 11 (numbered 12 in this draw), 106 and
+108. Mutant 108 makes the crossing send its word again and again. ECO 1's
+interface now bounds the status read, at the 10th ring edge after a
+horizon's end, but that bound already allows for a transfer in flight when
+the horizon ends, which is all the mutant adds, so it still survives.
+
 Liberty views
 -------------
 

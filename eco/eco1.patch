@@ -262,7 +262,7 @@ diff -ruN a/rtl/ring_node.sv b/rtl/ring_node.sv
            read_value = {28'd0, k_table[4*in_data[3:0] +: 4]};
 diff -ruN a/tb/rbd_grad_tb.sv b/tb/rbd_grad_tb.sv
 --- a/tb/rbd_grad_tb.sv	2026-12-25 03:29:08.590708890 +0000
-+++ b/tb/rbd_grad_tb.sv	2026-12-25 03:58:28.054285420 +0000
++++ b/tb/rbd_grad_tb.sv	2026-12-25 04:22:40.176557034 +0000
 @@ -19,6 +19,8 @@
    localparam logic [7:0] REG_START = 8'h02;
    localparam logic [7:0] REG_STATUS = 8'h03;
@@ -327,6 +327,26 @@ diff -ruN a/tb/rbd_grad_tb.sv b/tb/rbd_grad_tb.sv
      ring_write(8'h1E, 32'hFFFF_FFFF);
      expect_register(8'h1E, 32'h0, "unlisted write");
      expect_register(REG_K + 8'd13, 32'd1, "k kept");
+@@ -1386,14 +1397,14 @@
+   // Scan shift. Chains 0 to 15 are the tiles' two chains each, 16 and 17 the top's flops on
+   // core_clk and 18 the ring's flops. A tile chain is no longer than all of the tile's flops
+   // (5,868 at 3 lanes, 7,083 at 6), chains 16 and 17 no longer than all of the top's own flops
+-  // (5,036), and the ring chain holds the 245 flops on ring_clk. Each domain shifts for its
+-  // longest limit plus the compared stretch. In the top's netlists the tiles are RTL, so
+-  // their chains never move while 16 to 18 shift.
++  // (5,166 with ECO 1), and the ring chain holds the 277 flops on ring_clk outside the reset
++  // synchronizer. Each domain shifts for its longest limit plus the compared stretch. In the
++  // top's netlists the tiles are RTL, so their chains never move while 16 to 18 shift.
+   localparam int CHAINS = 19;
+   localparam int RING_CHAIN = 18;
+   localparam int TILE_CHAIN_LIMIT = (rbd_pkg::LANES == 3) ? 5868 : 7083;
+-  localparam int TOP_CHAIN_LIMIT = 5036;
+-  localparam int RING_CHAIN_LIMIT = 245;
++  localparam int TOP_CHAIN_LIMIT = 5166;
++  localparam int RING_CHAIN_LIMIT = 277;
+   localparam int COMPARED = 64;
+   localparam int CORE_SHIFT = ((TILE_CHAIN_LIMIT > TOP_CHAIN_LIMIT) ? TILE_CHAIN_LIMIT : TOP_CHAIN_LIMIT) + COMPARED + 1;
+   localparam int RING_SHIFT = RING_CHAIN_LIMIT + COMPARED + 1;
 @@ -1533,6 +1544,623 @@
      run_horizon(SHORT, 0, 1, 0, "after test mode");
    endtask

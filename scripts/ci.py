@@ -34,6 +34,11 @@ GROUPS = [
             ["signoff", "run", "signoff/rbd_grad.toml", "--early", "build/rbd_grad/synth.v",
              "-D", f"tile_views={CI_VIEWS}", "--out", f"{OUT}/rbd_grad_early"],
         ]),
+        ("rbd_grad_eco1 bench, coverage and mutants on the patched RTL", [
+            ["make", "eco1-source"],
+            ["signoff", "run", "signoff/rbd_grad_eco1.toml", "--only", "lock,design,bench,coverage,mutants",
+             "--out", f"{OUT}/rbd_grad_eco1"],
+        ]),
     ],
 ]
 

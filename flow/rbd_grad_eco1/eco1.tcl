@@ -585,19 +585,24 @@ if {$moved} {
 estimate_parasitics -placement
 
 # clock arrival of the new flops against the released ones
-set released [list 1e9 -1e9]
-set added [list 1e9 -1e9]
-foreach inst [$block getInsts] {
-    if {![string match SDF* [[$inst getMaster] getName]]} continue
-    set iterm [$inst findITerm CLK]
-    set arrival [eco_arrival $iterm]
-    if {![string is double -strict $arrival]} continue
-    if {[lsearch -exact [all_registers -clock core_clk] [get_cells [$inst getName]]] < 0 && 0} continue
-    set key [expr {[eco_is_new $inst] ? "added" : "released"}]
-    lassign [set $key] low high
-    set $key [list [expr {min($low, $arrival)}] [expr {max($high, $arrival)}]]
+set new_names [dict create]
+foreach inst $new_cells {
+    dict set new_names [string map {\\ {}} [$inst getName]] 1
 }
-utl::info FLW 990 [format "eco1: flops clocked from %.1f to %.1f ps, the new ones from %.1f to %.1f ps (estimate, with derates)" {*}$released {*}$added]
+foreach clock {core_clk ring_clk} {
+    set released [list 1e9 -1e9]
+    set added [list 1e9 -1e9]
+    foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+        set inst [$pin instance]
+        if {![string match SDF* [get_property $inst ref_name]]} continue
+        set arrival [get_property $pin arrival_max_rise]
+        set key [expr {[dict exists $new_names [string map {\\ {}} [get_full_name $inst]]] ? "added" : "released"}]
+        lassign [set $key] low high
+        set $key [list [expr {min($low, $arrival)}] [expr {max($high, $arrival)}]]
+    }
+    utl::info FLW 990 [format "eco1: %s flops clocked from %.1f to %.1f ps, the new ones from %.1f to %.1f ps (estimate, with derates)" \
+        $clock {*}$released {*}$added]
+}
 report_worst_slack -max
 report_worst_slack -min
 report_checks -path_delay max -group_path_count 5 -format end

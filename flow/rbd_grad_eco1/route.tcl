@@ -322,6 +322,68 @@ proc eco_route::destroy {nets} {
     return $destroyed
 }
 
+# Every other routed net is held as a special net, with its shapes as
+# special wires and its own wire detached. The detailed router then takes
+# those shapes as fixed and checks only the nets that it routes against
+# them: with the wires kept as they are, each of its passes checked the
+# whole top again.
+proc eco_route::hold {} {
+    variable path_iterator
+    variable path
+    variable path_shape
+    set held [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        set special [odb::dbSWire_create $net ROUTED]
+        $path_iterator begin $wire
+        while {[$path_iterator getNextPath $path]} {
+            while {[$path_iterator getNextShape $path_shape]} {
+                set shape [$path_shape cget -shape]
+                if {[$shape isVia]} {
+                    set via [$shape getTechVia]
+                    if {$via eq "NULL"} {
+                        set via [$shape getVia]
+                    }
+                    odb::dbSBox_create $special $via {*}[$shape getViaXY] NONE
+                } else {
+                    odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] \
+                        [$shape xMax] [$shape yMax] NONE
+                }
+            }
+        }
+        $wire detach
+        $net setSpecial
+
+        # The router reads the guides of special nets too, and stops on
+        # those that no pin of theirs touches (DRT-0218).
+        set guides {}
+        foreach guide [$net getGuides] {
+            lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] \
+                [$guide isConnectedToTerm] [$guide isJumper]]
+        }
+        $net clearGuides
+        dict set held [$net getName] [list $net $wire $guides]
+    }
+    return $held
+}
+
+proc eco_route::release {held} {
+    dict for {name entry} $held {
+        lassign $entry net wire guides
+        $net destroySWires
+        $net clearSpecial
+        $wire attach $net
+        foreach guide $guides {
+            lassign $guide layer via_layer box congested connected jumper
+            set restored [odb::dbGuide_create $net $layer $via_layer $box $congested]
+            $restored setIsConnectedToTerm $connected
+            $restored setIsJumper $jumper
+        }
+    }
+}
+
 # nets of an instance, and nets whose wires run within margin (DBU) of it
 proc eco_route::nets_around {inst margin} {
     variable layers
@@ -364,12 +426,13 @@ proc eco_route::marker_nets {report} {
 # cross their pins lose their wires, the global router routes the nets that
 # the edits changed, and the detailed router keeps every other wire.
 # Options: -passes (detailed routes at most), -end_iteration (the router's
-# own), -margin (um around a pin without access point), -report (marker
-# report). Returns the number of nets whose wires were removed.
+# own), -margin (um around a pin without access point), -hold (0 keeps the
+# other nets as ordinary routed nets), -report (marker report). Returns the
+# number of nets whose wires were removed.
 proc eco_route::route {insts nets args} {
     variable before
     variable layers
-    array set options [list -passes 4 -end_iteration 20 -margin 1.0 \
+    array set options [list -passes 4 -end_iteration 20 -margin 1.0 -hold 1 \
         -report $::env(REPORTS_DIR)/eco_route_drc.rpt {*}$args]
     if {![info exists before]} {
         utl::error FLW 970 "eco route: eco_route::begin must run before the edits"
@@ -416,13 +479,37 @@ proc eco_route::route {insts nets args} {
     for {set pass 1} {$pass <= $options(-passes)} {incr pass} {
         set pass_start [clock seconds]
         set route_log ""
+        if {$options(-hold)} {
+            set held [hold]
+            utl::info FLW 979 "eco route: pass $pass holds [dict size $held] nets as fixed shapes"
+        }
         set failed [catch {tee -variable route_log [list detailed_route {*}$route_args]} message]
+        if {$options(-hold)} {
+            release $held
+        }
         set seconds [expr {[clock seconds] - $pass_start}]
+        set violations [lmap {match number} [regexp -all -inline {Number of violations = (\d+)} $route_log] {set number}]
+
+        # With the other nets held, the router stops after writing the wires,
+        # when it stores the pins' access points, since those of the held
+        # nets' pins have none chosen (DRT-0300). The pass counts as done if
+        # every routed net has its wire.
+        if {$failed && $options(-hold) && [regexp {DRT-0300} $route_log] && [llength $violations] > 0} {
+            set open [dict filter $removed script {name net} {expr {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1}}]
+            if {[dict size $open] == 0} {
+                set failed 0
+                set markers [lindex $violations end]
+                utl::info FLW 969 "eco route: pass $pass stopped on DRT-0300 after writing the wires of every routed net"
+            } else {
+                utl::warn FLW 968 "eco route: pass $pass stopped on DRT-0300 with [dict size $open] routed nets without wires"
+            }
+        } elseif {!$failed} {
+            set markers [drt::detailed_route_num_drvs]
+        }
         if {$failed} {
             if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin]} {
                 error $message
             }
-            set violations [regexp -all -inline {Number of violations = (\d+)} $route_log]
             set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
             set inst [$block findInst $inst_name]
             if {$inst eq "NULL"} {
@@ -436,11 +523,10 @@ proc eco_route::route {insts nets args} {
             set removed [dict merge $removed $around]
             set count [destroy $around]
             utl::info FLW 974 "eco route: pass $pass stopped after $seconds s on DRT-1231 at $pin\
-                (markers by iteration: [join [lmap {match number} $violations {set number}] {, }]);\
+                (markers by iteration: [join $violations {, }]);\
                 wires of $count nets at it removed: [join [dict keys $around] { }]"
             continue
         }
-        set markers [drt::detailed_route_num_drvs]
         utl::info FLW 975 "eco route: pass $pass took $seconds s and left $markers markers"
         if {$markers == 0} break
         if {$pass < $options(-passes)} {
