@@ -257,8 +257,8 @@ SIGNOFF_STATUS := build/signoff/status
 SIGNOFF_TILE_JOBS := 8
 SIGNOFF_TOP_JOBS := 8
 SIGNOFF_ECO1_JOBS := 14
-ECO1_CHECKS := TOP_SIGNOFF_DIR=build/signoff/rbd_grad_eco1 CHECKS_TOP_DB=build/rbd_grad_eco1/eco1.odb \
-  CHECKS_TOP_PLACED_DB=build/rbd_grad_eco1/eco1.odb CHECKS_TOP_CHAINS=build/rbd_grad_eco1/scan_chains.txt \
+ECO1_CHECKS := TOP_SIGNOFF_DIR=build/signoff/rbd_grad_eco1 CHECKS_TOP_DB=build/rbd_grad_eco1/$(ECO1_LAST).odb \
+  CHECKS_TOP_PLACED_DB=build/rbd_grad_eco1/$(ECO1_LAST).odb CHECKS_TOP_CHAINS=build/rbd_grad_eco1/scan_chains.txt \
   CHECKS_WORK=build/checks_eco1
 
 signoff-tile: tile-views
@@ -275,7 +275,7 @@ signoff-checks: signoff-top
 
 # ECO 1's sign-off takes the whole machine, so it follows the released
 # top's sign-off and checks.
-signoff-eco1: signoff-tile build/rbd_grad_eco1/eco1.odb eco1-synth eco1-source | signoff-checks
+signoff-eco1: signoff-tile build/rbd_grad_eco1/$(ECO1_LAST).odb eco1-synth eco1-source | signoff-checks
 	signoff run signoff/rbd_grad_eco1.toml -D tile_stage=$(TILE_LAST) -j $(SIGNOFF_ECO1_JOBS) $(SIGNOFF_ARGS) \
 	  --out build/signoff/rbd_grad_eco1; echo $$? > $(SIGNOFF_STATUS)/rbd_grad_eco1
 
@@ -308,7 +308,7 @@ top_handoff = mkdir -p $(1)/flat_timing && \
 handoff:
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/rnea_tile $(HANDOFF_CHECK_WORK)
-	$(call top_handoff,$(HANDOFF)/rbd_grad,build/rbd_grad_eco1/eco1.odb,build/signoff/rbd_grad_eco1,build/checks_eco1)
+	$(call top_handoff,$(HANDOFF)/rbd_grad,build/rbd_grad_eco1/$(ECO1_LAST).odb,build/signoff/rbd_grad_eco1,build/checks_eco1)
 	cp build/rbd_grad_eco1/scan_chains.txt $(HANDOFF)/rbd_grad/
 	$(call top_handoff,$(HANDOFF)/rbd_grad_1.0.1,build/rbd_grad/$(TOP_LAST).odb,build/signoff/rbd_grad,$(CHECKS_WORK))
 	cp build/rbd_grad/scan_chains.txt $(HANDOFF)/rbd_grad_1.0.1/
@@ -327,7 +327,7 @@ handoff:
 	  echo "commit $$commit $$(test -z "$$tree" && echo clean || echo dirty)"; \
 	  cd $(HANDOFF) && find . -type f ! -name 'MANIFEST.txt*' -printf '%P\n' | LC_ALL=C sort | while read -r file; do \
 	    case $$file in rnea_tile/*) source=build/rnea_tile/$(TILE_LAST).odb ;; rbd_grad_1.0.1/*) source=build/rbd_grad/$(TOP_LAST).odb ;; \
-      *) source=build/rbd_grad_eco1/eco1.odb ;; esac; \
+      *) source=build/rbd_grad_eco1/$(ECO1_LAST).odb ;; esac; \
 	    sum=$$(sha256sum "$$file") && size=$$(stat -c %s "$$file") || exit 1; \
 	    echo "$${sum%% *} $$size $$file $$source"; \
 	  done ) > $(HANDOFF)/MANIFEST.txt.tmp && mv $(HANDOFF)/MANIFEST.txt.tmp $(HANDOFF)/MANIFEST.txt

@@ -17,6 +17,33 @@ five SRAMs and the top logic. With 3 lanes a tile, the block delivers one
 from the start command to the last word at the drain port, against a limit
 of 63,360 cycles.
 
+Release 1.1: port wait counters (ECO 1)
+---------------------------------------
+
+From release 1.1 the delivered top is the one with ECO 1, which adds two
+read-only ring registers, 0x05 LOAD_WAIT and 0x06 DRAIN_WAIT (interface
+document, Port wait counters). Every other register, every port and every
+timing budget is as in release 1.0.1, and so are the outline, the pins and
+their order, and the place of every released cell: ECO 1 was made on the
+routed top of release 1.0.1 as a functional ECO, with new cells in free
+sites of the spine. The tiles and memories are not touched. ``make
+handoff`` writes the top with ECO 1 to ``build/handoff/rbd_grad/`` and the
+released top of 1.0.1 beside it, in ``build/handoff/rbd_grad_1.0.1/``, for
+an SoC that still integrates that one.
+
+For an SoC moving from 1.0.1, the differences are:
+
+* 0x05 and 0x06 read the counts of the last completed period instead of 0.
+  Writes to them are still ignored.
+* The status crossing carries 51 bits instead of 19, so a status change
+  reaches the ring in the same transfer as before, and a read is exact from
+  the 10th ``ring_clk`` edge after a horizon's end.
+* Scan chains 16 and 17 gain 65 and 33 flops and chain 18 gains 32 (the
+  chain list is in the hand-off), so a full load still takes the tiles'
+  2,934 shift cycles.
+* Power on the workload and timing change by the small amounts in the
+  README's targets table.
+
 Clock entry
 -----------
 
@@ -81,7 +108,9 @@ chain      flops                                            clock
 
 The chain lists, one flop a line, are written by the flow for each level.
 Each tile chain holds 2,934 flops, chains 16 and 17 hold 2,393 and 2,394, and
-chain 18 holds 245, so a full load takes 2,934 shift cycles.
+chain 18 holds 245, so a full load takes 2,934 shift cycles. With ECO 1
+(release 1.1) chains 16 and 17 hold 2,458 and 2,427 and chain 18 holds 277;
+``build/handoff/rbd_grad/scan_chains.txt`` lists them.
 
 Interfaces and budgets
 ----------------------

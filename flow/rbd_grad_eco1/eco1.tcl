@@ -11,6 +11,7 @@ source $::env(ECO1_SETUP)
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(ECO1_GRAFT)
 source [file join [file dirname [info script]] query.tcl]
+source [file join [file dirname [info script]] route.tcl]
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -25,7 +26,15 @@ set start_nets [dict create]
 foreach net [$block getNets] {
     dict set start_nets [$net getName] 1
 }
-utl::info FLW 970 "eco1: [dict size $start_cells] cells and [dict size $start_nets] nets in the released database"
+utl::info FLW 1000 "eco1: [dict size $start_cells] cells and [dict size $start_nets] nets in the released database"
+proc eco_net_pins {net} {
+    return [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+}
+set start_pins [dict create]
+foreach net [$block getNets] {
+    if {![$net isSpecial]} { dict set start_pins [$net getName] [eco_net_pins $net] }
+}
+eco_route::begin
 
 # existing nets that the grafted logic reads
 set status_area [eco_centroid u_status_crossing/*]
@@ -92,7 +101,7 @@ dict set found core_reset [eco_tree_net $core_reset_root 1 $status_area]
 dict set found ring_reset [eco_tree_net $ring_reset_root 1 $status_area]
 dict set found scan_en [eco_tree_net $scan_en_root 0 $status_area]
 dict for {port net} $found {
-    utl::info FLW 971 "eco1: $port on [$net getName]"
+    utl::info FLW 1001 "eco1: $port on [$net getName]"
 }
 
 # new cells
@@ -122,7 +131,7 @@ foreach cell $graft_cells {
     lassign $cell graft_name master_name pins
     set name [eco_cell_name $graft_name]
     if {[$block findInst $name] ne "NULL"} {
-        utl::error FLW 972 "eco1: $name is already in the database"
+        utl::error FLW 1002 "eco1: $name is already in the database"
     }
     if {[string match DFFHQN* $master_name]} {
         set master_name SDFHx1_ASAP7_75t_L
@@ -150,7 +159,7 @@ foreach cell $graft_cells {
         $iterm connect [dict get $new_nets $net_name]
     }
 }
-utl::info FLW 973 "eco1: [llength $new_cells] cells and [dict size $new_nets] nets added, [llength $flops] of the cells scan flops"
+utl::info FLW 1003 "eco1: [llength $new_cells] cells and [dict size $new_nets] nets added, [llength $flops] of the cells scan flops"
 
 # The released loads of send, the request's next state and the response
 # bits move to the graft's outputs.
@@ -191,7 +200,7 @@ foreach iterm $clock_pins {
         u_port_wait/load_flag* { $iterm connect $load_flag_clock }
         u_port_wait/drain_flag* { $iterm connect $drain_flag_clock }
         u_port_wait/*/u_icg { $iterm connect $gate_clock }
-        default { utl::error FLW 974 "eco1: no clock for $name" }
+        default { utl::error FLW 1004 "eco1: no clock for $name" }
     }
 }
 # Each new gate becomes the hold gate's size and drives its 16 flops through
@@ -217,7 +226,7 @@ foreach inst [lmap inst $new_cells {expr {[string match ICG* [[$inst getMaster] 
     lappend new_cells $buffer
 }
 foreach name {load_flag_clock drain_flag_clock gate_clock} {
-    utl::info FLW 975 "eco1: $name [[set $name] getName]"
+    utl::info FLW 1005 "eco1: $name [[set $name] getName]"
 }
 foreach net [dict values $new_nets] {
     foreach iterm [$net getITerms] {
@@ -313,46 +322,55 @@ for {set pass 0} {$pass < 20} {incr pass} {
         }
     }
 }
-foreach inst $new_cells {
+# Each cell takes the nearest free site to its aim whose pins no other net's
+# wire crosses (flow/rbd_grad_eco1/route.tcl), anchored cells first.
+set ordered [concat [lmap inst $new_cells {expr {[dict exists $anchors [$inst getName]] ? $inst : [continue]}}] \
+    [lmap inst $new_cells {expr {[dict exists $anchors [$inst getName]] ? [continue] : $inst}}]]
+set crossed 0
+foreach inst $ordered {
     lassign [dict get $place [$inst getName]] x y
-    set width [[$inst getMaster] getWidth]
-    set height [[$inst getMaster] getHeight]
-    $inst setLocation [expr {int($x - $width / 2)}] [expr {int($y - $height / 2)}]
-    $inst setPlacementStatus PLACED
+    set master [$inst getMaster]
+    set site [eco_route::pick_site $master [expr {int($x - [$master getWidth] / 2)}] [expr {int($y - [$master getHeight] / 2)}] 20000]
+    if {$site eq ""} {
+        utl::error FLW 1022 "eco1: no free site within 20 um of the aim of [$inst getName]"
+    }
+    eco_route::take_site $inst {*}[lrange $site 0 2]
+    if {[lindex $site 3] > 0} { incr crossed }
 }
+utl::info FLW 1023 "eco1: [llength $ordered] cells on free sites, $crossed of them with another net's wire over a pin"
 
 # Fillers go and come back at the end; every released cell is fixed while
-# the new ones are legalized.
+# the new ones are legalized, which should move none of them.
+proc eco_legalize {} {
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
+        if {[dict exists $::start_cells [$inst getName]]} { $inst setPlacementStatus FIRM }
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {[dict exists $::start_cells [$inst getName]]} { $inst setPlacementStatus PLACED }
+    }
+    check_placement -verbose
+    set moved 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $::start_cells $name] && [dict get $::start_cells $name] ne [list [$inst getLocation] [$inst getOrient]]} {
+            incr moved
+        }
+    }
+    if {$moved} {
+        utl::error FLW 1006 "eco1: legalization moved $moved released cells"
+    }
+}
 remove_fillers
-foreach inst [$block getInsts] {
-    if {[dict exists $start_cells [$inst getName]]} {
-        $inst setPlacementStatus FIRM
-    }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-    if {[dict exists $start_cells [$inst getName]]} {
-        $inst setPlacementStatus PLACED
-    }
-}
-check_placement -verbose
-set moved 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $start_cells $name] && [dict get $start_cells $name] ne [list [$inst getLocation] [$inst getOrient]]} {
-        incr moved
-    }
-}
-if {$moved} {
-    utl::error FLW 976 "eco1: legalization moved $moved released cells"
-}
+eco_legalize
 set far 0
 foreach inst $new_cells {
     lassign [dict get $place [$inst getName]] x y
     lassign [eco_center $inst] cx cy
     set far [expr {max($far, abs($cx - $x) + abs($cy - $y))}]
 }
-utl::info FLW 977 "eco1: [llength $new_cells] new cells placed, at most [expr {$far / 1000.0}] um from their aims; no released cell moved"
+utl::info FLW 1007 "eco1: [llength $new_cells] new cells placed, at most [expr {$far / 1000.0}] um from their aims; no released cell moved"
 
 # scan
 # New core flops go into chains 16 (load side) and 17 (drain side) and the
@@ -383,7 +401,7 @@ foreach inst $flops {
             regexp {hold\[(\d+)\]} $name -> bit
             dict lappend groups [expr {$bit < 35 ? 16 : 17}] $inst
         }
-        default { utl::error FLW 978 "eco1: no chain for $name" }
+        default { utl::error FLW 1008 "eco1: no chain for $name" }
     }
 }
 
@@ -448,7 +466,7 @@ dict for {chain group} $groups {
     [$after findITerm SI] disconnect
     [$after findITerm SI] connect $link_net
     dict set chains $chain [concat [lrange $names 0 $best] [lmap inst $order {$inst getName}] [lrange $names [expr {$best + 1}] end]]
-    utl::info FLW 979 "eco1: chain $chain takes [llength $order] flops after [$before getName]"
+    utl::info FLW 1009 "eco1: chain $chain takes [llength $order] flops after [$before getName]"
 }
 
 set stream [open $::env(ECO1_CHAINS_OUT) w]
@@ -520,7 +538,7 @@ foreach net [$block getNets] {
     }
 }
 set mean [expr {$total / $count}]
-utl::info FLW 988 [format "eco1: %d flops, %d ungated leaf nets, mean clock arrival %.1f ps (estimate, with derates)" $count [dict size $leaves] $mean]
+utl::info FLW 1018 [format "eco1: %d flops, %d ungated leaf nets, mean clock arrival %.1f ps (estimate, with derates)" $count [dict size $leaves] $mean]
 foreach flag {load_flag drain_flag} port {load_valid drain_ready} {
     set inst [eco_inst "u_port_wait/${flag}\$_SDFF_PP0_"]
     lassign [eco_center $inst] px py
@@ -537,7 +555,7 @@ foreach flag {load_flag drain_flag} port {load_valid drain_ready} {
     }
     [$inst findITerm CLK] disconnect
     [$inst findITerm CLK] connect $best
-    utl::info FLW 989 [format "eco1: %s on %s, whose flops are %.1f ps from the mean" $flag [$best getName] $best_off]
+    utl::info FLW 1019 [format "eco1: %s on %s, whose flops are %.1f ps from the mean" $flag [$best getName] $best_off]
 }
 
 if {[env_var_exists_and_non_empty ECO1_PLACED]} {
@@ -560,28 +578,7 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 repair_timing -setup -hold -setup_margin 0 -hold_margin $::env(ECO1_HOLD_MARGIN) -verbose
-foreach inst [$block getInsts] {
-    if {[dict exists $start_cells [$inst getName]]} {
-        $inst setPlacementStatus FIRM
-    }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-    if {[dict exists $start_cells [$inst getName]]} {
-        $inst setPlacementStatus PLACED
-    }
-}
-check_placement -verbose
-set moved 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $start_cells $name] && [dict get $start_cells $name] ne [list [$inst getLocation] [$inst getOrient]]} {
-        incr moved
-    }
-}
-if {$moved} {
-    utl::error FLW 991 "eco1: repair moved $moved released cells"
-}
+eco_legalize
 estimate_parasitics -placement
 
 # clock arrival of the new flops against the released ones
@@ -600,11 +597,46 @@ foreach clock {core_clk ring_clk} {
         lassign [set $key] low high
         set $key [list [expr {min($low, $arrival)}] [expr {max($high, $arrival)}]]
     }
-    utl::info FLW 990 [format "eco1: %s flops clocked from %.1f to %.1f ps, the new ones from %.1f to %.1f ps (estimate, with derates)" \
+    utl::info FLW 1020 [format "eco1: %s flops clocked from %.1f to %.1f ps, the new ones from %.1f to %.1f ps (estimate, with derates)" \
         $clock {*}$released {*}$added]
 }
 report_worst_slack -max
 report_worst_slack -min
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
+
+# route
+# The nets whose pins changed, new ones included, and the nets whose wires
+# cross the new cells' pins are routed again; every other wire stays.
+set touched {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $start_pins $name] || [dict get $start_pins $name] ne [eco_net_pins $net]} {
+        lappend touched $net
+    }
+}
+set added [lmap inst [$block getInsts] {expr {[dict exists $start_cells [$inst getName]] || [eco_is_fill $inst] ? [continue] : $inst}}]
+utl::info FLW 1024 "eco1: [llength $added] cells added, [llength $touched] nets touched"
+set rerouted [eco_route::route $added $touched -passes 4]
+utl::info FLW 1025 "eco1: wires of $rerouted nets routed again"
+
+set antennas [check_antennas]
+if {$antennas} {
+    utl::error FLW 1026 "eco1: $antennas nets break the antenna rules after the route"
+}
+
+# new cells, for the picture of the layout
+set stream [open $::env(ECO1_REPORTS)/new_cells.txt w]
+puts $stream "# Generated by flow/rbd_grad_eco1/eco1.tcl: cells that ECO 1 added, box in um"
+foreach inst $added {
+    set box [$inst getBBox]
+    puts $stream [format "%s %s %.3f %.3f %.3f %.3f" [$inst getName] [[$inst getMaster] getName] \
+        [$block dbuToMicrons [$box xMin]] [$block dbuToMicrons [$box yMin]] [$block dbuToMicrons [$box xMax]] [$block dbuToMicrons [$box yMax]]]
+}
+close $stream
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
 write_db $::env(ECO1_OUT)

@@ -7,7 +7,7 @@ proc eco_is_fill {inst} {
 proc eco_inst {name} {
     set inst [[ord::get_db_block] findInst $name]
     if {$inst eq "NULL"} {
-        utl::error FLW 980 "eco1: no cell $name in the database"
+        utl::error FLW 1040 "eco1: no cell $name in the database"
     }
     return $inst
 }
@@ -35,7 +35,7 @@ proc eco_centroid {cells} {
         set sum_y [expr {$sum_y + $y}]
     }
     if {![llength $cells]} {
-        utl::error FLW 981 "eco1: no cell for a centroid"
+        utl::error FLW 1041 "eco1: no cell for a centroid"
     }
     return [list [expr {$sum_x / [llength $cells]}] [expr {$sum_y / [llength $cells]}]]
 }
@@ -43,7 +43,7 @@ proc eco_centroid {cells} {
 proc eco_named_net {name} {
     set net [[ord::get_db_block] findNet $name]
     if {$net eq "NULL"} {
-        utl::error FLW 982 "eco1: no net $name in the database"
+        utl::error FLW 1042 "eco1: no net $name in the database"
     }
     return $net
 }
@@ -51,7 +51,7 @@ proc eco_named_net {name} {
 proc eco_pin_net {inst_name pin} {
     set iterm [[eco_inst $inst_name] findITerm $pin]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        utl::error FLW 983 "eco1: $inst_name/$pin is not connected"
+        utl::error FLW 1043 "eco1: $inst_name/$pin is not connected"
     }
     return [$iterm getNet]
 }
@@ -78,7 +78,7 @@ proc eco_input_net {port} {
         }
         set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
     }
-    utl::error FLW 984 "eco1: no logic behind port $port"
+    utl::error FLW 1044 "eco1: no logic behind port $port"
 }
 
 # the cell at a port: its input or output buffer
@@ -93,7 +93,7 @@ proc eco_port_cell {port} {
 proc eco_output_net {port} {
     set buffer [eco_port_cell $port]
     if {![eco_is_buffer $buffer]} {
-        utl::error FLW 985 "eco1: port $port has no output buffer"
+        utl::error FLW 1045 "eco1: port $port has no output buffer"
     }
     return [[$buffer findITerm A] getNet]
 }
@@ -134,7 +134,7 @@ proc eco_tree_net {root inverted place} {
         }
     }
     if {$best eq "NULL"} {
-        utl::error FLW 986 "eco1: no net of polarity $inverted under [$root getName]"
+        utl::error FLW 1046 "eco1: no net of polarity $inverted under [$root getName]"
     }
     return $best
 }
@@ -170,7 +170,7 @@ proc eco_port_register_clock {net place} {
         set nets $next
     }
     if {$best eq "NULL"} {
-        utl::error FLW 987 "eco1: no register behind [$net getName]"
+        utl::error FLW 1047 "eco1: no register behind [$net getName]"
     }
     return $best
 }

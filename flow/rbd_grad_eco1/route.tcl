@@ -1,6 +1,6 @@
 # Incremental route of an ECO on the routed top
 
-# The other wires stay as they are. Usage, around the ECO's own edits:
+# Every other wire stays as it is. Usage, around the ECO's own edits:
 #
 #   eco_route::begin
 #   set site [eco_route::pick_site $master $x $y]   ;# {x y orient nets}
@@ -8,10 +8,12 @@
 #   (connect, legalize the new cells alone)
 #   eco_route::route $new_insts $touched_nets -passes 4
 #
-# The router keeps the other wires only in its first three iterations, and it
-# stops on DRT-1231 where a kept wire ends on a pin away from the access
-# points that it computes again. The nets at such a pin lose their wires and
-# the route runs again.
+# Left as ordinary routing, the other wires cost the router a check of the
+# whole top in each of its first three iterations, and it stops on DRT-1231
+# where a kept wire ends on a pin away from the access points that it
+# computes again. They are therefore held as fixed shapes during the route,
+# and a pin without access point still costs the nets at it their wires
+# and one more pass.
 
 namespace eval eco_route {
     # An ASAP7 pin is reached by a V1 on its M1 shape and an M2 landing, so
@@ -92,8 +94,8 @@ proc eco_route::index_wires {} {
 }
 
 # Pin and obstruction boxes of a master placed at x y with orient, each
-# {layer x0 y0 x1 y1}. A pin box is widened by one M2 pitch each side, the
-# line-end room of an M2 landing.
+# {layer x0 y0 x1 y1}. A pin box is widened by one M2 pitch at both ends
+# along the M2 tracks, the line-end room of an M2 landing.
 proc eco_route::pin_boxes {master x y orient} {
     variable layers
     set width [$master getWidth]
@@ -322,21 +324,27 @@ proc eco_route::destroy {nets} {
     return $destroyed
 }
 
-# Every other routed net is held as a special net, with its shapes as
-# special wires and its own wire detached. The detailed router then takes
-# those shapes as fixed and checks only the nets that it routes against
-# them: with the wires kept as they are, each of its passes checked the
-# whole top again.
+# Every other routed net is held: its shapes move to special wires of one
+# holding net, and its own wire and guides are set aside. The detailed
+# router takes the held shapes as fixed, checks only the nets that it routes
+# against them, and leaves the held nets alone, since they have no guides.
+# With the wires kept as ordinary routing, each of its passes checked the
+# whole top again (40 minutes on 4 threads). The held nets stay ordinary
+# nets, since the router fails on the pins of special ones when it stores
+# the access points (DRT-0300, or a crash in dbITerm::setAccessPoint).
 proc eco_route::hold {} {
     variable path_iterator
     variable path
     variable path_shape
+    set block [ord::get_db_block]
+    set holder [odb::dbNet_create $block eco_route_held]
+    $holder setSpecial
+    set special [odb::dbSWire_create $holder ROUTED]
     set held [dict create]
-    foreach net [[ord::get_db_block] getNets] {
+    foreach net [$block getNets] {
         if {[$net isSpecial]} continue
         set wire [$net getWire]
         if {$wire eq "NULL"} continue
-        set special [odb::dbSWire_create $net ROUTED]
         $path_iterator begin $wire
         while {[$path_iterator getNextPath $path]} {
             while {[$path_iterator getNextShape $path_shape]} {
@@ -354,10 +362,6 @@ proc eco_route::hold {} {
             }
         }
         $wire detach
-        $net setSpecial
-
-        # The router reads the guides of special nets too, and stops on
-        # those that no pin of theirs touches (DRT-0218).
         set guides {}
         foreach guide [$net getGuides] {
             lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] \
@@ -366,14 +370,14 @@ proc eco_route::hold {} {
         $net clearGuides
         dict set held [$net getName] [list $net $wire $guides]
     }
-    return $held
+    return [list $holder $held]
 }
 
-proc eco_route::release {held} {
+proc eco_route::release {holding} {
+    lassign $holding holder held
+    odb::dbNet_destroy $holder
     dict for {name entry} $held {
         lassign $entry net wire guides
-        $net destroySWires
-        $net clearSpecial
         $wire attach $net
         foreach guide $guides {
             lassign $guide layer via_layer box congested connected jumper
@@ -401,6 +405,61 @@ proc eco_route::nets_around {inst margin} {
             [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
     }
     return [dict merge $found [nets_over $boxes]]
+}
+
+# Areas of some nets' wires and of some instances, clusters of their boxes
+# widened by margin (DBU), each {x0 y0 x1 y1}
+proc eco_route::areas {nets insts margin} {
+    set boxes {}
+    foreach net $nets {
+        foreach shape [shapes $net] {
+            lappend boxes [lrange $shape 1 4]
+        }
+    }
+    foreach inst $insts {
+        set box [$inst getBBox]
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set areas {}
+    foreach one $boxes {
+        lassign $one x0 y0 x1 y1
+        set box [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+        set merged 0
+        for {set index 0} {$index < [llength $areas]} {incr index} {
+            lassign [lindex $areas $index] ax0 ay0 ax1 ay1
+            if {$x0 - $margin > $ax1 || $x1 + $margin < $ax0 || $y0 - $margin > $ay1 || $y1 + $margin < $ay0} continue
+            lset areas $index [list [expr {min($ax0, [lindex $box 0])}] [expr {min($ay0, [lindex $box 1])}] \
+                [expr {max($ax1, [lindex $box 2])}] [expr {max($ay1, [lindex $box 3])}]]
+            set merged 1
+            break
+        }
+        if {!$merged} {
+            lappend areas $box
+        }
+    }
+    return $areas
+}
+
+# The router's own check over the areas, as a set of violations, each
+# {type nets layer}. The top has some of its own (EOL keep-out, same-net
+# spacing), so only a difference with a check before the edits counts.
+# The router keeps its design between commands in a session, so this runs
+# in a session of its own: after a route there, it would check the held
+# state, and before one, the route would start from that state.
+proc eco_route::violations {areas report} {
+    set found {}
+    foreach area $areas {
+        drt::check_drc -box $area -output_file $report
+        set stream [open $report]
+        set text [read $stream]
+        close $stream
+        foreach {match type sources layer} [regexp -all -inline \
+            {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = [^\n]* on Layer (\S+)} $text] {
+            set nets [lsort [lmap source [regexp -all -inline {net:\S+} $sources] {string range $source 4 end}]]
+            lappend found [list $type $nets $layer]
+        }
+    }
+    return [lsort -unique $found]
 }
 
 # nets named in the router's marker report
@@ -480,32 +539,15 @@ proc eco_route::route {insts nets args} {
         set pass_start [clock seconds]
         set route_log ""
         if {$options(-hold)} {
-            set held [hold]
-            utl::info FLW 979 "eco route: pass $pass holds [dict size $held] nets as fixed shapes"
+            set holding [hold]
+            utl::info FLW 979 "eco route: pass $pass holds [dict size [lindex $holding 1]] nets as fixed shapes"
         }
         set failed [catch {tee -variable route_log [list detailed_route {*}$route_args]} message]
         if {$options(-hold)} {
-            release $held
+            release $holding
         }
         set seconds [expr {[clock seconds] - $pass_start}]
-        set violations [lmap {match number} [regexp -all -inline {Number of violations = (\d+)} $route_log] {set number}]
-
-        # With the other nets held, the router stops after writing the wires,
-        # when it stores the pins' access points, since those of the held
-        # nets' pins have none chosen (DRT-0300). The pass counts as done if
-        # every routed net has its wire.
-        if {$failed && $options(-hold) && [regexp {DRT-0300} $route_log] && [llength $violations] > 0} {
-            set open [dict filter $removed script {name net} {expr {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1}}]
-            if {[dict size $open] == 0} {
-                set failed 0
-                set markers [lindex $violations end]
-                utl::info FLW 969 "eco route: pass $pass stopped on DRT-0300 after writing the wires of every routed net"
-            } else {
-                utl::warn FLW 968 "eco route: pass $pass stopped on DRT-0300 with [dict size $open] routed nets without wires"
-            }
-        } elseif {!$failed} {
-            set markers [drt::detailed_route_num_drvs]
-        }
+        set counts [lmap {match number} [regexp -all -inline {Number of violations = (\d+)} $route_log] {set number}]
         if {$failed} {
             if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin]} {
                 error $message
@@ -523,10 +565,11 @@ proc eco_route::route {insts nets args} {
             set removed [dict merge $removed $around]
             set count [destroy $around]
             utl::info FLW 974 "eco route: pass $pass stopped after $seconds s on DRT-1231 at $pin\
-                (markers by iteration: [join $violations {, }]);\
+                (markers by iteration: [join $counts {, }]);\
                 wires of $count nets at it removed: [join [dict keys $around] { }]"
             continue
         }
+        set markers [drt::detailed_route_num_drvs]
         utl::info FLW 975 "eco route: pass $pass took $seconds s and left $markers markers"
         if {$markers == 0} break
         if {$pass < $options(-passes)} {

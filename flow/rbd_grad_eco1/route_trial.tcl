@@ -5,6 +5,9 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set trial_dir [file dirname $::env(WORK_HOME)]
+if {![file exists $trial_dir/start.odb]} {
+    file copy [file normalize $::env(FLOW_TOP)/../../build/rbd_grad/eco.odb] $trial_dir/start.odb
+}
 read_db $trial_dir/start.odb
 source $::env(SET_RC_TCL)
 set ::clock_tree_built 1
