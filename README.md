@@ -105,9 +105,10 @@ tile's Liberty output hold up to 21.0 ps optimistic.
 | `tb/` | self-checking benches of both levels, and the SRAM models |
 | `tests/` | model tests, the four-state reset check, and generated vectors in `tests/cases/` |
 | `constraints/` | SDC of each level and mode |
-| `flow/` | the physical-design flow: a small Tcl library and one folder a level |
+| `flow/` | the physical-design flow: a small Tcl library, one folder a level, and `rbd_grad_eco1/` for ECO 1 |
 | `scripts/` | own checks: floorplan and scan targets, four-state reset simulation |
-| `signoff/` | sign-off configuration of each level and the locked limits (no item is pending) |
+| `signoff/` | sign-off configuration of each level, of the top with ECO 1, and the locked limits |
+| `eco/` | ECO 1's change to the released RTL and benches, as a patch, and its design file |
 | `runs/` | table of runs, a record of each run that decided something, pictures |
 
 ## Tools
@@ -121,26 +122,41 @@ OpenROAD, Verilator, Icarus Verilog, KLayout and Python 3 with pytest.
 
 The test command is `make ci` (what `.ci/run` calls). It runs the model
 tests, the four-state reset check, `signoff run --only lock,design,bench,coverage,mutants`
-at both levels, the tile's flow through global placement with its
-checks, and `signoff run --early` at both levels.
+on the tile, the released top and the top with ECO 1 (on the patched copy
+of the RTL that `make eco1-source` writes), the tile's flow through global
+placement with its checks, and `signoff run --early` at both levels.
 
-`make help` lists the flow targets. `make -j2 signoff` rebuilds both
-levels from a clean checkout and an empty build folder to GDS, runs the
-whole sign-off at each level and then `make -k checks` (clock tree, flat
-timing, SLVT share, channels and utilization, scan shift); with `-j2` the
-top's back end runs beside the tile's detailed route. From empty it took
-4 h 32 min on 15 cores (8 threads for the tile, 6 for the top,
-`runs/release_1.0.1.rst`); most of it is the top's detailed route, its last
-repair (which routes the whole top again) and the two sign-off runs. `make
-signoff SIGNOFF_ARGS=...` passes options such as `-j 14`, `--record` or
-`--release` to both sign-off runs. Stages are stamped by the content of
-their inputs, with paths relative to the checkout, so a build folder is
-reused from any checkout of the same content.
+`make help` lists the flow targets. `make -j3 signoff SIGNOFF_ARGS=--release`
+rebuilds every level from a clean checkout and an empty build folder to
+GDS, ECO 1 included, runs the whole sign-off on `rnea_tile`, `rbd_grad`
+and `rbd_grad_eco1`, and the own checks (clock tree, flat timing, SLVT
+share, channels and utilization, scan shift) on the tile and both tops.
+With `-j3` the top's back end runs beside the tile's detailed route, the
+tile's sign-off beside the top's back end, and the released top's sign-off
+and checks beside ECO 1's stages; each part leaves its exit code in
+`build/signoff/status/`, and the target fails if any part failed.
+`SIGNOFF_ARGS` passes options such as `--record` or `--release` to every
+sign-off run, whose job counts are set in the Makefile. Release 1.0.1's
+run of both levels took 4 h 32 min from empty with the sign-offs one after
+another (`runs/release_1.0.1.rst`); a from-empty run with ECO 1 has not
+been made yet, and its stages add about 1 h 10 min on 6 threads after the
+top's last repair (route 40 min, last repair 35 min, check and route of new
+violations about 45 min, from the runs in `runs/rbd_grad_eco1.rst`), then
+ECO 1's sign-off. Stages are stamped by the content of their inputs, with
+paths relative to the checkout, so a build folder is reused from any
+checkout of the same content.
 
 The tile is taken as routed (`TILE_LAST=final`); `make tile-eco` and
 `TILE_LAST=eco` remain for a repair. The top is built on early views of the
 tile's global route, and its last repair (`make top-eco`, `TOP_LAST=eco`)
 takes the routed tile's views and routes the whole top again from its
-global routes. `make handoff` collects the hand-off views (GDS, LEF,
-Liberty, netlists, SPEF, SDC, timing reports and the Liberty check) in
-`build/handoff/` and fails if the Liberty check fails at any corner.
+global routes. ECO 1 then runs on that database: `make eco1` (cells,
+places, scan, repair and route), `make eco1-fix` (last repair from
+extracted parasitics) and `make eco1-drc` (router check around the new
+cells and a route of the nets it names), whose result
+(`build/rbd_grad_eco1/eco1_drc.odb`, `.gds`) is the delivered top. `make
+handoff` collects the hand-off views (GDS, LEF, Liberty, netlists, SPEF,
+SDC, timing reports, flat timing and the Liberty check) in
+`build/handoff/`: the top with ECO 1 in `rbd_grad/`, the released top of
+1.0.1 in `rbd_grad_1.0.1/`. It fails if the Liberty check fails at any
+corner.
