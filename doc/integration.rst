@@ -20,7 +20,10 @@ of 63,360 cycles.
 Release 1.1: port wait counters (ECO 1)
 ---------------------------------------
 
-From release 1.1 the delivered top is the one with ECO 1, which adds two
+Release 1.1 is not made yet: the top with ECO 1 has not reached
+``SIGNOFF PASS`` (see the README), so release 1.0.1's top is still the
+delivered one, and ``make handoff`` needs the ECO's last database. From
+release 1.1 the delivered top is the one with ECO 1, which adds two
 read-only ring registers, 0x05 LOAD_WAIT and 0x06 DRAIN_WAIT (interface
 document, Port wait counters). Every other register, every port and every
 timing budget is as in release 1.0.1, and so are the outline, the pins and
@@ -41,8 +44,8 @@ For an SoC moving from 1.0.1, the differences are:
 * Scan chains 16 and 17 gain 65 and 33 flops and chain 18 gains 32 (the
   chain list is in the hand-off), so a full load still takes the tiles'
   2,934 shift cycles.
-* Power on the workload and timing change by the small amounts in the
-  README's targets table.
+* Power on the workload rises from 140.38 to 140.40 mW, and setup slack at
+  SS falls by a few ps (the README's targets table).
 
 Clock entry
 -----------

@@ -306,6 +306,24 @@ from back end 1 on).
      - 0 router markers
      - 4,639
 
+   * - rbd_grad with ECO 1, ECO stage on the released top (`rbd_grad_eco1.rst`_)
+     - ECO route, whole sign-off (fail: routing, drc, electrical)
+     - 11.1
+     - 0
+     - 6.4
+     - 0
+     - 0 router markers; sign-off 38 routing, 29 DRC items
+     - 4,732
+
+   * - rbd_grad with ECO 1, last repair (`rbd_grad_eco1.rst`_)
+     - route of 31 nets, sign-off electrical, slack, routing
+     - 10.0
+     - 0
+     - 6.6
+     - 0
+     - 0 router markers; sign-off 43 routing items
+     - n/a
+
 .. _trial_placement.rst: trial_placement.rst
 .. _rnea_tile_backend_1.rst: rnea_tile_backend_1.rst
 .. _rbd_grad_backend_1.rst: rbd_grad_backend_1.rst
@@ -318,10 +336,14 @@ from back end 1 on).
 .. _rnea_tile_backend_5.rst: rnea_tile_backend_5.rst
 .. _rbd_grad_backend_5.rst: rbd_grad_backend_5.rst
 .. _release_1.0.1.rst: release_1.0.1.rst
+.. _rbd_grad_eco1.rst: rbd_grad_eco1.rst
 
 The layout picture of the tile (``rnea_tile_layout.png``) is drawn by ``make
 tile-image`` from the GDS of the routed tile of back end 5 (stage final);
 ``rbd_grad_layout.png`` shows the routed top of back end 5 after its last
-repair (stage eco) with its tiles merged. ``signoff.csv`` holds the main figures of each level's last whole
+repair (stage eco) with its tiles merged. ``rbd_grad_eco1_layout.png`` and
+``rbd_grad_eco1_inset.png`` are drawn by ``flow/rbd_grad_eco1/image.py`` from
+the ECO stage's GDS (``build/rbd_grad_eco1/eco1.gds``) with the cells of its
+``new_cells.txt`` marked. ``signoff.csv`` holds the main figures of each level's last whole
 sign-off run, written by ``signoff run --record`` (the tile's back end 5,
 the top's back end 5), which later runs compare against.

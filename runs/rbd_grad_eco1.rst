@@ -73,3 +73,147 @@ second pass in one session. The trial's own ``check_drc`` around the new
 cells found 5 corner-spacing items between a rerouted and a held net that
 the router did not report, beside 29 that the released database already
 has; sign-off's DRC deck judges the ECO's layout below.
+
+The ECO stage
+-------------
+
+``make eco1`` (6 threads, the top's count) on the released database::
+
+    [INFO FLW-1000] eco1: 32863 cells and 33308 nets in the released database
+    [INFO FLW-1003] eco1: 573 cells and 573 nets added, 130 of the cells scan flops
+    [INFO FLW-1005] eco1: gate_clock clknet_1_1__leaf_clock_tap3_clock
+    [INFO FLW-1023] eco1: 585 cells on free sites, 0 of them with another net's wire over a pin
+    [INFO FLW-1007] eco1: 585 new cells placed, at most 11.368 um from their aims; no released cell moved
+    [INFO FLW-1009] eco1: chain 16 takes 65 flops after u_status_crossing/hold\[9\]$_DFF_P_
+    [INFO FLW-1009] eco1: chain 17 takes 33 flops after u_cordic/g_iteration\[3\].y_in\[7\]$_DFF_P_
+    [INFO FLW-1009] eco1: chain 18 takes 32 flops after u_status_crossing/status_out\[17\]$_SDFF_PP0_
+    [INFO FLW-1018] eco1: 5032 flops, 21 ungated leaf nets, mean clock arrival 531.4 ps (estimate, with derates)
+    [INFO FLW-1019] eco1: load_flag on clock_balance_net_3845123, whose flops are 8.1 ps from the mean
+    [INFO FLW-1019] eco1: drain_flag on clock_balance_net_3845123, whose flops are 8.1 ps from the mean
+    [INFO FLW-1020] eco1: core_clk flops clocked from 499.1 to 573.5 ps, the new ones from 520.0 to 563.0 ps (estimate, with derates)
+    [INFO FLW-1024] eco1: 589 cells added, 646 nets touched
+    [INFO FLW-0971] eco route: 646 touched nets, 9 more cross the new pins on M1 V1 M2, 66 wires removed
+    [INFO FLW-0979] eco route: pass 1 holds 33180 nets as fixed shapes
+    [INFO DRT-0199]   Number of violations = 814.
+    [INFO DRT-0199]   Number of violations = 131.
+    [INFO DRT-0199]   Number of violations = 80.
+    [INFO DRT-0199]   Number of violations = 4.
+    [INFO DRT-0199]   Number of violations = 3.
+    [INFO DRT-0199]   Number of violations = 3.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO FLW-0975] eco route: pass 1 took 1451 s and left 0 markers
+    [INFO FLW-0977] eco route: wires of 657 nets removed, 655 nets routed differently from the start, 1461 s
+    [INFO ANT-0002] Found 0 net violations.
+
+The graft is 573 cells: 130 flops (2 port flags, 64 counter and snapshot
+flops, 32 hold and 32 ring-side flops of the crossing), 4 clock gates and
+the logic. The script adds a clock buffer behind each new gate and beside
+each of the crossing's two gated-clock buffers, buffers for scan enable
+(one a bank), the resets and the horizon's end, and a hold buffer on each
+link back into a released chain, so 585 cells are placed; the pre-route
+repair adds one hold buffer. The four gates hang beside the crossing's hold
+gate on its clock net, and each drives its 16 flops through a BUFx12f as
+the released gates do, so with placement estimates the new flops are
+clocked inside the released window (520.0 to 563.0 ps against 499.1 to
+573.5 ps, with derates). The flags went to the ungated leaf near the ports
+whose flops are clocked nearest the clock's mean. The crossing's 32 new hold
+flops all went to chain 16 (the script's split between chains 16 and 17
+tested an escaped name and kept a value from an earlier loop; the chains
+are 2,458, 2,427 and 277 long, which the scan check accepts, and the split
+is to be mended before the release run).
+
+The first sign-off run on this database (``eco1.odb``) passed every check
+but two:
+
+* electrical: 9 pins over 320 ps at SS, on long nets of small new drivers,
+  worst ``eco1/scan_link_17/A`` at 436.5 ps and the drain flag's output at
+  408.8 ps (the flags sit at the ports, 80 um and more from the counters,
+  and chain 17's link back into the released chain is placed at its far
+  end).
+* routing: 30 corner-spacing items on M2 to M4, each between a rerouted
+  wire and a held one, and 8 end-of-line and spacing items between one new
+  flop's pin (``u_status_crossing/status_out[20]``) and a held net. The
+  router does not check corner spacing against the held shapes, as the
+  trial had found with the router's own check.
+
+Hold and slew from this session's extraction are far from sign-off's on
+these long nets: the flow's report gives -29.8 ps of hold on the scan link
+into the drain flag and at most one slew over 320 ps, where sign-off's
+slack check passes (worst hold +26.2 ps in shift at SS) and its electrical
+check finds nine.
+
+The last repair
+---------------
+
+``make eco1-fix`` extracts the ECO stage's database in a session of its own
+and repairs only the ECO's cells and nets (every released cell and every net
+that reaches one is ``dont_touch``). Since this session's extraction reads
+far less slew than sign-off's on long wires, nets of small new drivers are
+found by length (over 40 um) and get a BUFx4f beside the driver::
+
+    [INFO FLW-1060] eco1 fix: setup 7.922662557684977 ps, hold -29.793112540619635 ps
+    [INFO FLW-1066] eco1 fix: 1 pins over the slew limit
+    [INFO FLW-1067] eco1 fix: eco1_u_port_wait/_0_ drives 218.7 um, buffered beside it
+    [INFO FLW-1067] eco1 fix: eco1_u_port_wait/u_drain_counter/_027_ drives 134.9 um, buffered beside it
+    [INFO FLW-1068] eco1 fix: 6 long nets buffered
+    [INFO RSZ-0032] Inserted 1 hold buffers.
+    [INFO FLW-1063] eco1 fix: 7 cells added, 14 nets touched
+    [INFO FLW-0971] eco route: 14 touched nets, 17 more cross the new pins on M1 V1 M2, 24 wires removed
+    [INFO FLW-0975] eco route: pass 1 took 2259 s and left 0 markers
+    [INFO FLW-0977] eco route: wires of 31 nets removed, 31 nets routed differently from the start, 2269 s
+
+A first version of this stage ran ``repair_design`` and ``repair_timing`` on
+the extracted parasitics alone. It saw one slew over the limit and could not
+buffer the hold path, and changed nothing. The route pass costs about as
+much for 31 nets as for 657, since the router's first iterations still
+cover the whole die.
+
+Sign-off's electrical, slack, clocks, frozen and routing checks on this
+database (``--only``, so goals had no die area to judge and failed for that
+alone): electrical passes, setup +10.0 ps at SS and hold +6.6 ps at FF,
+port skew 20.9 ps, 596 cells added and 670 nets rerouted, and routing finds
+43 items (35 corner-spacing items, 3 on M2, 31 on M3 and 1 on M4, and the 8
+at ``status_out[20]``).
+
+The router check and route
+--------------------------
+
+``make eco1-drc`` runs the router's own check (``drt::check_drc``) in 12
+areas around the 596 new cells and their 651 nets, on the released database
+(19 items there, which sign-off does not flag) and on the repaired one, and
+routes again both nets of every item that the released database lacks, with
+the rest held. A first start stopped at once (``STA-0138``: the route setup
+reads the constraints, which the session had not read). The second was
+started at the end of the session; its result is not recorded here.
+
+Before and after
+----------------
+
+=========================================  ================  ================  ================
+figure                                     released top      ECO stage         last repair
+=========================================  ================  ================  ================
+cells added, resized, removed, moved       (start)           589, 0, 0, 0      596, 0, 0, 0
+nets rerouted (sign-off ``frozen``)        (start)           655               670
+router markers after the ECO's routes      0                 0                 0
+sign-off routing items                     0                 38                43
+sign-off DRC items                         0                 29                not run
+setup at SS                                +14.8 ps          +11.1 ps          +10.0 ps
+hold at FF                                 +6.5 ps           +6.4 ps           +6.6 ps
+clock insertion at SS (own check)          551.6 ps          553.0 ps          not run
+block skew SS, TT, FF (own check)          96.1, 78.5, 74.6  97.3, 79.6, 75.7  not run
+new flops' arrival at SS (own check)                         inside 455.6 to 553.0 ps
+port skew at SS                            23.0 ps           20.9 ps           20.9 ps
+slew, worst                                307.6 ps          436.5 ps          passes
+power on the workload                      140.384 mW        140.404 mW        not run
+=========================================  ================  ================  ================
+
+The ECO stage's figures are from a whole sign-off run and the own checks on
+its netlist and SPEF. The own clock check's group figures put the top's
+4,887 core flops, the new ones among them, from 455.6 to 537.2 ps at SS. A
+first run of the scan check stopped on a Verilator link error in its
+hierarchical build; run again in an empty work folder it passed for all 19
+chains.
+
+Not done in this session: sign-off of the last repair's and the router
+check's databases as a whole, the own checks on them, ``--record`` of the
+ECO's figures, and the from-empty run of release 1.1.

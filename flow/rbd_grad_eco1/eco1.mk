@@ -187,7 +187,8 @@ $(ECO1_STAGE_BUILD)/eco1_drc.stamp: $(ECO1_DRC_INPUTS) FORCE
 
 # eco1_drc STEP IN [VARIABLES]
 eco1_drc = $(call ECO1_DRC_ORFS,run,RUN_SCRIPT=$(CURDIR)/flow/rbd_grad_eco1/eco1_drc.tcl RUN_LOG_NAME_STEM=eco1_drc_$(1) \
-  ECO1_DRC_STEP=$(1) ECO1_DRC_IN=$(CURDIR)/$(2) ECO1_SETUP=$(CURDIR)/flow/rbd_grad/eco_setup.tcl \
+  ECO1_DRC_STEP=$(1) ECO1_DRC_IN=$(CURDIR)/$(2) ECO1_SDC=$(CURDIR)/constraints/rbd_grad_flow.sdc \
+  ECO1_SETUP=$(CURDIR)/flow/rbd_grad/eco_setup.tcl \
   ECO1_DRC_AREAS=$(CURDIR)/$(ECO1_DRC_RESULTS)/areas.txt $(ECO1_SETTINGS) $(3))
 
 $(ECO1_STAGE_BUILD)/eco1_drc.odb $(ECO1_STAGE_BUILD)/eco1_drc.gds &: $(ECO1_STAGE_BUILD)/eco1_drc.stamp \

@@ -12,6 +12,9 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO1_DRC_IN)
+source $::env(SET_RC_TCL)
+set ::clock_tree_built 1
+source $::env(ECO1_SDC)
 source $::env(ECO1_SETUP)
 source [file join [file dirname [info script]] route.tcl]
 

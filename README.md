@@ -8,77 +8,125 @@ dynamics. Eight hardened RNEA tiles (`rnea_tile`) run in lockstep, fed by top
 logic and five SRAMs in a spine between them (`rbd_grad`). The block is built
 on ASAP7 for 1.0667 GHz (937.5 ps).
 
-![rbd_grad, routed with the tiles merged](runs/rbd_grad_layout.png)
+![rbd_grad with ECO 1, routed with the tiles merged; the cells that ECO 1 added in yellow](runs/rbd_grad_eco1_layout.png)
 
-The picture is the routed 3-lane top after its last repair, with the routed
-tiles merged (`runs/rbd_grad_backend_5.rst`); `runs/rnea_tile_layout.png`
-shows the tile.
+The picture is the routed top with ECO 1 (the port wait counters), drawn
+from the ECO stage's GDS (`make eco1`, `runs/rbd_grad_eco1.rst`), with the
+585 cells that ECO 1 placed in yellow, grown to 1.5 um a side so that they
+show: two flags at the load and drain ports on the west edge, the rest in
+the spine beside the status crossing and the ring node.
+`runs/rbd_grad_eco1_inset.png` shows that part of the spine as drawn,
+`runs/rbd_grad_layout.png` the released top and `runs/rnea_tile_layout.png`
+the tile.
 
 ## Status
 
-**Both levels are signed off: `SIGNOFF PASS` for `rnea_tile` and for
-`rbd_grad` with the release bars, and every own check passes,** in the run
-of release 1.0.1 (`runs/release_1.0.1.rst`): one command, `make -j2 signoff
-SIGNOFF_ARGS="-j 14 --release"`, in a fresh clone of `3a0eb6a` with an
-empty build folder, rebuilt both levels and signed them off in 4 h 32 min
-on 15 cores. Every figure below comes from that run. Each verdict counts
-the checks that passed and names those with nothing to judge; nothing is
-pending.
+**Released and signed off: release 1.0.1.** Both levels pass with the
+release bars (`SIGNOFF PASS` for `rnea_tile` and `rbd_grad`), and every own
+check passes, in the from-empty run of release 1.0.1 at `3a0eb6a`
+(`runs/release_1.0.1.rst`). At this commit both configurations were run
+again with `--release` on that build and pass: `rnea_tile` 28 checks
+passed (not applicable: frozen, macros, antenna, rebuilt, levels, faults),
+`rbd_grad` 30 passed (not applicable: frozen, antenna, rebuilt, faults),
+the top's now reading its shared settings from
+`signoff/rbd_grad_common.toml`.
 
-- `rnea_tile` (3 lanes): 28 checks passed, 6 not applicable (frozen,
-  macros, antenna, rebuilt, levels, faults). Routed with no router marker
-  and taken as routed (`TILE_LAST=final`). Setup +28.2 ps at SS, hold
-  +8.0 ps at FF, clock slew 51.2 ps at TT, signal slew 234.4 ps at most, IR
-  drop 0.26% (VDD) and 0.25% (VSS). Its Liberty views carry early
-  clock-to-output arcs, and `make handoff`'s Liberty check matches every
-  port's setup and hold to the tile's extracted timing at SS, TT and FF.
-- `rbd_grad`: 30 checks passed, 4 not applicable (frozen, antenna,
-  rebuilt, faults). Routed on early views of the tile's global route (0
-  markers), then repaired on the routed tile's views (`make top-eco`: 11
-  slew drivers to SLVT, the 4 earliest clock leaves to RVT, 4 slew and 5
-  hold buffers) and routed again from its global routes (0 markers); taken
-  at that stage (`TOP_LAST=eco`). Setup +14.8 ps at SS, hold +6.5 ps at FF,
-  signal slew 307.6 ps, port skew 23.0 ps, clock slew 56.2 ps at TT, DRC,
-  LVS, IR (VDD 1.73%, VSS 2.11%), levels, mutants 28 of 30, gatesim 22 of
-  22, record (the figures of `runs/signoff.csv`).
-- Known weaknesses, none of them a failed check: the top's back end is
-  built on early tile views that keep write_timing_model's one late
-  clock-to-output arc (the last repair and sign-off take the routed views
-  with early arcs); the kit ships no layout for its memories, so the five
-  SRAMs (`fakeram_256x128` twice, `fakeram_256x64` twice, `fakeram7_128x64`)
-  are empty cells in the GDS, which the SoC's memory layouts replace before
-  the chip's DRC and LVS, and their power and timing are the kit's
-  estimates (`doc/integration.rst`); the
-  tile views' setup and hold checks carry no OCV derate, which the top's
-  last repair answers with 15 ps more hold at the tiles' clock pins and the
-  flat timing check answers in full.
+**Not signed off yet: the top with ECO 1 (`rbd_grad_eco1`, release 1.1).**
+ECO 1 adds the LOAD_WAIT and DRAIN_WAIT registers (`doc/interface.rst`,
+Port wait counters) to the routed top of release 1.0.1. Its RTL and bench
+change is `eco/eco1.patch`, applied to a copy in `build/eco1/`. The ECO
+runs in three stages on the released top's database (`make eco1`, `make
+eco1-fix`, `make eco1-drc`, `runs/rbd_grad_eco1.rst`). The figures below
+come from this session's build at commit `07b3e2d` of the flow.
+
+- The whole sign-off on the ECO stage's database (`eco1.odb`) gave
+  `SIGNOFF FAIL`: 27 checks passed, routing, drc, electrical and record
+  failed (not applicable: antenna, rebuilt, faults).
+- The last repair (`eco1_fix.odb`, 6 long nets buffered, 1 hold buffer,
+  31 nets routed again) was run through electrical, slack, clocks, frozen
+  and routing: electrical now passes, slack, clocks and frozen pass, and
+  routing still finds 43 items (35 corner-spacing items between rerouted
+  wires and the wires that the ECO route holds as fixed shapes, which the
+  router does not check, and 8 at one new flop's pin).
+- `make eco1-drc`, which routes both nets of every new item of the
+  router's own check, was started at the end of this session; its
+  database has not been signed off.
+
+The open items are in `signoff/pending`: routing (43 items), drc (29
+corner-to-corner items, from the first run) and record (no figures
+recorded for `rbd_grad_eco1` yet).
+
+What passed on the ECO stage's database: frozen (ports, pins, pin order,
+outline and placement unchanged; 589 cells added, none removed, resized or
+moved; 655 nets rerouted), goals (cells added 589 of 800, nets rerouted 655
+of 2,500, power 140.40 mW of 141.78), equivalence with the patched RTL's
+synthesis, rtl, bench (12 runs), coverage (99.7% lines, 98.8% branches),
+mutants (28 of 30, 18 of 20), gatesim 24 of 24, slack (setup +11.1 ps at
+SS, hold +6.4 ps at FF), clocks (port skew 20.9 ps at SS, clock slew 56.2
+ps at TT), LVS, IR (2.11%), crossings, structure, corners, sdc,
+constrained and exceptions. The own checks on that run's netlist and SPEF
+pass: clock insertion 553.0 ps at SS and block skew 97.3, 79.6 and 75.7 ps
+at SS, TT and FF with the new flops inside, flat timing (setup +14.1 ps at
+SS, hold +4.6 ps at FF, the 24 accumulate loops at least 254.4 ps of setup
+and 9.7 ps of hold), scan shift of all 19 chains (2,458, 2,427 and 277
+flops in chains 16 to 18; a first attempt stopped on a Verilator link
+error and passed when run again), SLVT 10.8% and channels 11.664 um.
+Release 1.1, its from-empty run and the tag `v1.1` wait for `SIGNOFF PASS`
+of `rbd_grad_eco1`.
+
+Known weaknesses, none of them a failed check of release 1.0.1: the top's
+back end is built on early tile views that keep write_timing_model's one
+late clock-to-output arc (the last repair and sign-off take the routed
+views with early arcs); the kit ships no layout for its memories, so the
+five SRAMs (`fakeram_256x128` twice, `fakeram_256x64` twice,
+`fakeram7_128x64`) are empty cells in the GDS, which the SoC's memory
+layouts replace before the chip's DRC and LVS, and their power and timing
+are the kit's estimates (`doc/integration.rst`); the tile views' setup and
+hold checks carry no OCV derate, which the top's last repair answers with
+15 ps more hold at the tiles' clock pins and the flat timing check answers
+in full. For ECO 1: the flow's own extraction reads much less slew and
+wire delay than sign-off's on long nets, so the ECO's stages find long
+nets by length; the ECO route holds the other wires as fixed shapes, and
+the router's corner-spacing check misses them; the new flops' scan split
+between chains 16 and 17 is not the intended one (`runs/rbd_grad_eco1.rst`).
 
 ## Targets and results
 
-| target | specification | measured | from |
-|---|---|---|---|
-| knot interval | at most 1,920 cycles (3 lanes) | 1,920 | top bench `workload` |
-| 32-knot horizon | at most 63,360 cycles | 61,758 | top bench `workload` |
-| results | bit-exact to the model | 8 tile and 15 top runs pass on RTL; the tile's 10 and the top's 22 gate-level runs pass | signoff `bench`, `gatesim` |
-| recursion bound | at most 7 cycles | 6 on 29 marked loads, 7 on one; 7 at most over 288 loads measured | RTL assertion, `make recursion-report` (tile bench test `extremes`) |
-| setup at SS, 5% OCV, 28 ps | slack at least 0 | tile +28.2 ps; top +14.8 ps | release 1.0.1 run at `3a0eb6a` |
-| hold at SS and FF | slack at least 0 | tile +8.0 ps at FF; top +6.5 ps at FF | release 1.0.1 run at `3a0eb6a` |
-| port skew | at most 46.9 ps | tile 18.5 ps; top 23.0 ps | signoff `clocks` |
-| clock slew | at most 60 ps at TT | tile 51.2 ps; top 56.2 ps | signoff `clocks` |
-| signal slew | at most 320 ps | tile 234.4 ps; top 307.6 ps | signoff `electrical` |
-| clock insertion | at most 595 ps | 551.6 ps at SS, extracted | own check `check-clock-top` |
-| clock skew, block and tile | at most 100 ps and 80 ps | block 96.1 ps at SS, 78.5 TT, 74.6 FF; tile 35.2 ps at SS | own checks `check-clock-top`, `check-clock-tile` |
-| flat timing, 24 accumulate loops | slack at least 0 at SS and FF | loops pass (setup 254.4 ps, hold 9.7 ps at least); design setup +19.4 ps at SS, hold +5.4 ps at FF | own check `check-flat-top` |
-| scan shift | every chain | 19 chains pass | own check `check-scan-top` |
-| tile utilization at RTL freeze | 58% | 57.9% of the core by synthesized cells; 65% after route | own check `check-channels` |
-| channels between tiles | at most 12 um | 11.664 um | own check `check-channels` |
-| coverage | tile and top bars | tile 99.0% lines, 97.5% branches; top 99.7%, 98.7% | signoff `coverage` |
-| mutants | at least 26 of 30 | tile 27, top 28 | signoff `mutants` |
-| SLVT share | at most 35% a level | tile 1.1%, top 10.4% | own checks `check-vt-tile`, `check-vt-top` |
-| IR drop | 2.5% top, 0.5% tile | top VDD 1.73%, VSS 2.11%; tile 0.26%, 0.25% | signoff `ir` |
-| DRC, LVS | clean | tile passes both; top passes both | signoff `drc`, `lvs` |
+The released column is release 1.0.1's run (`runs/release_1.0.1.rst`),
+signed off. The ECO 1 column is the top with ECO 1 in this session's
+build: sign-off of the ECO stage's database and the own checks on it, and
+the last repair's database where named; it is not signed off.
+
+| target | specification | released (1.0.1) | top with ECO 1 | from |
+|---|---|---|---|---|
+| knot interval | at most 1,920 cycles (3 lanes) | 1,920 | 1,920 | top bench `workload` |
+| 32-knot horizon | at most 63,360 cycles | 61,758 | 61,758 | top bench `workload` |
+| results | bit-exact to the model | tile 8 and top 15 runs on RTL; 10 and 22 gate-level runs | 16 runs on RTL, 24 gate-level runs | signoff `bench`, `gatesim` |
+| recursion bound | at most 7 cycles | 6 on 29 marked loads, 7 on one; 7 at most over 288 loads | tile unchanged | RTL assertion, `make recursion-report` |
+| setup at SS, 5% OCV, 28 ps | slack at least 0 | tile +28.2 ps; top +14.8 ps | +11.1 ps; last repair +10.0 ps | signoff `slack` |
+| hold at SS and FF | slack at least 0 | tile +8.0 ps at FF; top +6.5 ps at FF | +6.4 ps at FF; last repair +6.6 ps |  signoff `slack` |
+| port skew | at most 46.9 ps | tile 18.5 ps; top 23.0 ps | 20.9 ps | signoff `clocks` |
+| clock slew | at most 60 ps at TT | tile 51.2 ps; top 56.2 ps | 56.2 ps | signoff `clocks` |
+| signal slew | at most 320 ps | tile 234.4 ps; top 307.6 ps | 436.5 ps (9 pins over); last repair passes | signoff `electrical` |
+| clock insertion | at most 595 ps | 551.6 ps at SS | 553.0 ps at SS | own check `check-clock-top` |
+| clock skew, block and tile | at most 100 ps and 80 ps | block 96.1 ps at SS, 78.5 TT, 74.6 FF; tile 35.2 ps | block 97.3, 79.6, 75.7 ps; tile 35.2 ps | own checks `check-clock-top`, `check-clock-tile` |
+| flat timing, 24 accumulate loops | slack at least 0 at SS and FF | loops setup 254.4, hold 9.7 ps; design +19.4 ps, hold +5.4 ps | loops 254.4 and 9.7 ps; design +14.1 ps, hold +4.6 ps | own check `check-flat-top` |
+| scan shift | every chain | 19 chains pass | 19 chains pass | own check `check-scan-top` |
+| channels between tiles | at most 12 um | 11.664 um | 11.664 um | own check `check-channels` |
+| coverage | tile and top bars | tile 99.0%, 97.5%; top 99.7%, 98.7% | 99.7%, 98.8% | signoff `coverage` |
+| mutants | at least 26 of 30 | tile 27, top 28 | 28 | signoff `mutants` |
+| SLVT share | at most 35% a level | tile 1.1%, top 10.4% | 10.8% | own check `check-vt-top` |
+| IR drop | 2.5% top, 0.5% tile | top VDD 1.73%, VSS 2.11%; tile 0.26%, 0.25% | 2.11% | signoff `ir` |
+| DRC, LVS | clean | both levels pass both | LVS passes; DRC 29 corner-to-corner items, routing 38 (43 after the last repair) | signoff `drc`, `lvs`, `routing` |
+| ECO: cells added, nets rerouted | at most 800 and 2,500 | | 589 and 655; last repair 596 and 670 | signoff `frozen`, `goals` |
+| ECO: released cells moved or removed | none | | none | signoff `frozen` |
+| power on the workload | at most 141.78 mW (ECO) | 140.38 mW | 140.40 mW | signoff `power` |
 
 ## Releases
+
+Release 1.1 (ECO 1, the port wait counters) is not made yet: it waits for
+`SIGNOFF PASS` of `rbd_grad_eco1`, then a from-empty `make signoff`, CI
+on a fresh clone and `signoff run --release` at all three configurations.
 
 Release 1.0.1 (tag `v1.0.1`, commit `3a0eb6a`) is the block of the run
 `runs/release_1.0.1.rst`: from a fresh clone with an empty build folder,
