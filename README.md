@@ -71,8 +71,10 @@ SS, hold +4.6 ps at FF, the 24 accumulate loops at least 254.4 ps of setup
 and 9.7 ps of hold), scan shift of all 19 chains (2,458, 2,427 and 277
 flops in chains 16 to 18; a first attempt stopped on a Verilator link
 error and passed when run again), SLVT 10.8% and channels 11.664 um.
-Release 1.1, its from-empty run and the tag `v1.1` wait for `SIGNOFF PASS`
-of `rbd_grad_eco1`.
+CI (`.ci/run` with an empty HOME on a fresh clone) passed at `c103f91`
+in 906 s, the ECO's bench, coverage and mutants included. Release 1.1,
+its from-empty run and the tag `v1.1` wait for `SIGNOFF PASS` of
+`rbd_grad_eco1`.
 
 Known weaknesses, none of them a failed check of release 1.0.1: the top's
 back end is built on early tile views that keep write_timing_model's one
