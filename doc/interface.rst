@@ -60,22 +60,27 @@ base + 2b and ``load_data[127:64]`` to word base + 2b + 1. A header is
 rejected when its target is above 2, its count is 0, or base + 2 * count
 exceeds the memory's depth (256, 256 and 128 words). The beats of a rejected
 header (count of them, none for a count of 0) are taken and dropped, and
-``LOAD_REJECT`` is set in the status. A load is complete when its last word is
-written, and each complete load increments ``loads_done``.
+``LOAD_REJECT`` is set in the status, where it stays set until a core reset.
+A load is complete when its last word is written, and each complete load
+increments ``loads_done``.
 
 ``load_ready`` is 0 while the core is in reset. A header is always taken
 otherwise. The data beats of a load wait, with ``load_ready`` at 0, while its
 memory is read by a running horizon: the knot buffer that the horizon uses,
-and ``link_mem`` while any horizon runs. After a core reset the sender starts
-again with a header.
+and ``link_mem`` while any horizon runs. They wait until the horizon ends
+(see Port wait counters) and are taken from the next rising edge, at which
+``load_ready`` rises. After a core reset the sender starts again with a
+header.
 
 Drain port
 ----------
 
 Each horizon's Jacobian words come out in knot order, 16 words a knot, a
 knot only once all 16 of its words are written (word layout in the
-specification, memory maps). ``drain_valid`` is 0 in core reset. A core
-reset drops the words not yet drained.
+specification, memory maps). ``drain_valid`` and ``drain_data`` hold until
+the word is taken. With ``drain_ready`` at 1 a word leaves every third cycle,
+later while a Jacobian word is being written. ``drain_valid`` is 0 in core
+reset. A core reset drops the words not yet drained.
 
 Register ring
 -------------
@@ -83,16 +88,18 @@ Register ring
 The ring carries bytes from node to node. A message is one unbroken run of
 ``ring_in_valid``, with at least one low cycle between messages. The first byte
 is the header: bits 7:6 are the command (1 write, 2 read, 3 read response) and
-bits 5:0 the node address. This block is node 5. Messages for other nodes, and
-responses, are passed on unchanged two cycles later. A message for node 5 is
-taken off the ring:
+bits 5:0 the node address. This block is node 5. Only writes and reads for
+node 5 are taken off the ring. Every other message, including responses and
+command 0, is passed on unchanged two cycles later. Messages to and from
+node 5:
 
 ==========  ======  ===============================================
 command     bytes   contents
 ==========  ======  ===============================================
 write       6       header, register, data bits 7:0 to 31:24
 read        2       header, register
-response    6       header (command 3, node 5), register, data
+response    6       header (command 3, node 5), register, data bits
+                    7:0 to 31:24
 ==========  ======  ===============================================
 
 A read's response leaves on ``ring_out`` two cycles after the read's last byte.
@@ -107,12 +114,12 @@ as a new one. ``ring_out_valid`` is 0 while the ring is in reset.
 Registers
 ---------
 
-==========  ======  ========  ===================================================
+=========== ======  ========  ===================================================
 register    access  reset     fields
-==========  ======  ========  ===================================================
+=========== ======  ========  ===================================================
 0x00 ID     RO      constant  0x52424447
 0x01 CONFIG RW      0x20      [5:0] knots N, 1 to 32; [8] knot buffer
-0x02 START  WO      0         [0] 1 requests a horizon start
+0x02 START  WO      0         [0] 1 requests a horizon start; reads 0
 0x03 STATUS RO      0         [0] busy, [1] start pending, [15:8] horizons done,
                               [23:16] loads done, [24] ``LOAD_REJECT``
 0x04 ERROR  RW1C    0         [0] ``K_RANGE``, [1] ``START_PENDING``,
@@ -124,12 +131,13 @@ LOAD_WAIT                     and ``load_ready`` 0 over the last completed
 DRAIN_WAIT                    and ``drain_ready`` 0 over the last completed
                               period (see Port wait counters)
 0x10+p K    RW      8         [3:0] k of input p, p = 0 to 13
-==========  ======  ========  ===================================================
+=========== ======  ========  ===================================================
 
-A write of k outside 1 to 12, or of N outside 1 to 32, is ignored and sets
-``K_RANGE`` or ``CONFIG_RANGE``. Unused bits read 0, a write to a read-only
-register is ignored, and a register that is not listed reads 0 and ignores
-writes.
+A write ignores data bits outside the register's fields, and the range checks
+look at the field alone. A write of k outside 1 to 12, or of N outside 1 to
+32, is ignored and sets ``K_RANGE`` or ``CONFIG_RANGE``. Unused bits read 0,
+a write to a read-only register is ignored, and a register that is not listed
+reads 0 and ignores writes.
 
 LOAD_WAIT and DRAIN_WAIT are in the block from release 1.1 on (ECO 1).
 Releases 1.0 and 1.0.1 lack them: there 0x05 and 0x06 are unlisted
@@ -215,9 +223,11 @@ horizon's end: its request reaches the ring side in two or three
 the word lands and the acknowledge rises at the next edge, each return to the
 core takes at most four ``core_clk`` cycles, less than a ``ring_clk`` cycle,
 and the request's fall and the new word's request each take two more edges
-before the new word lands, at the latest at the 10th edge. A read taken
-earlier returns the new values or those of the period before. Until the first
-horizon after a core reset ends, both registers read 0.
+before the new word lands, at the latest at the 10th edge. The bound holds for
+every change of the status word (loads done, ``LOAD_REJECT``), not only a
+horizon's end. A read taken earlier returns the new values or those of the
+period before. Until the first horizon after a core reset ends, both
+registers read 0.
 
 *Resets.*
 
@@ -249,12 +259,13 @@ Where requests meet
 ==================================  ========================================================
 case                                outcome
 ==================================  ========================================================
-START while a horizon runs          stays pending; taken after the running horizon's last
-                                    Jacobian word is written
+START while a horizon runs          stays pending; taken in the cycle after the running
+                                    horizon's end, once no open load targets its memory
 START while one is pending          ignored, sets ``START_PENDING``
 START with an open load to its      waits until that load is complete; ``load_ready``
 knot buffer or ``link_mem``         stays active for it
-load to a memory the horizon reads  data beats wait until the horizon ends
+load to a memory the horizon reads  data beats wait until the horizon ends and are taken
+                                    from the next edge (see Load port)
 ring write during a horizon         takes effect at once in the ring registers; the running
                                     horizon keeps its copy
 drain while a buffer fills          only complete knots are drained, in order
@@ -281,7 +292,8 @@ reset                      effect
                            release 1.1, the port wait counters) and the
                            crossing's request and acknowledge on both sides. The ring
                            registers, the k table and the memories' contents are kept.
-                           A pending start is dropped.
+                           A pending start is dropped. A START written while the core
+                           is in reset is dropped.
 ``ring_rst_n`` alone       returns the ring registers to their reset values and clears
                            the crossing's request and acknowledge on both sides. A
                            running horizon goes on with its copy. A pending start is
@@ -298,3 +310,7 @@ normally:
 * A ring message whose first byte comes in the third ``ring_clk`` cycle after
   ``ring_rst_n`` rises, or later, after at least one cycle with
   ``ring_in_valid`` low, is taken.
+
+STATUS follows the same bound as LOAD_WAIT and DRAIN_WAIT (see Port wait
+counters): a read whose register byte ``ring_clk`` takes at the 8th rising
+edge after either reset rises, or later, returns the resent status.
