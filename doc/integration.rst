@@ -25,14 +25,14 @@ Release 1.1 is not made yet: the top with ECO 1 has not reached
 delivered one, and ``make handoff`` needs the ECO's last database. From
 release 1.1 the delivered top is the one with ECO 1, which adds two
 read-only ring registers, 0x05 LOAD_WAIT and 0x06 DRAIN_WAIT (interface
-document, Port wait counters). Every other register, every port and every
-timing budget is as in release 1.0.1, and so are the outline, the pins and
-their order, and the place of every released cell: ECO 1 was made on the
-routed top of release 1.0.1 as a functional ECO, with new cells in free
-sites of the spine. The tiles and memories are not touched. ``make
-handoff`` writes the top with ECO 1 to ``build/handoff/rbd_grad/`` and the
-released top of 1.0.1 beside it, in ``build/handoff/rbd_grad_1.0.1/``, for
-an SoC that still integrates that one.
+document, Port wait counters). Every other register, every port but for the
+load rule listed below, and every timing budget is as in release 1.0.1, and
+so are the outline, the pins and their order, and the place of every
+released cell: ECO 1 was made on the routed top of release 1.0.1 as a
+functional ECO, with new cells in free sites of the spine. The tiles and
+memories are not touched. ``make handoff`` writes the top with ECO 1 to
+``build/handoff/rbd_grad/`` and the released top of 1.0.1 beside it, in
+``build/handoff/rbd_grad_1.0.1/``, for an SoC that still integrates that one.
 
 For an SoC moving from 1.0.1, the differences are:
 
@@ -41,6 +41,12 @@ For an SoC moving from 1.0.1, the differences are:
 * The status crossing carries 51 bits instead of 19, so a status change
   reaches the ring in the same transfer as before, and a read is exact from
   the 10th ``ring_clk`` edge after a horizon's end.
+* A load data beat to a memory that a horizon reads (its knot buffer, or
+  ``link_mem``) is taken two edges after the horizon's end, ``load_ready``
+  rising at the first. Release 1.0.1 refuses such beats until the horizon's
+  flush round ends, up to 280 cycles after the horizon's end, and since a
+  header is taken only after the last beat of the load before it, a held
+  beat there also holds every later header.
 * Scan chains 16 and 17 gain 65 and 33 flops and chain 18 gains 32 (the
   chain list is in the hand-off), so a full load still takes the tiles'
   2,934 shift cycles.

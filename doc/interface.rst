@@ -68,9 +68,9 @@ increments ``loads_done``.
 otherwise. The data beats of a load wait, with ``load_ready`` at 0, while its
 memory is read by a running horizon: the knot buffer that the horizon uses,
 and ``link_mem`` while any horizon runs. They wait until the horizon ends
-(see Port wait counters) and are taken from the next rising edge, at which
-``load_ready`` rises. After a core reset the sender starts again with a
-header.
+(see Port wait counters): ``load_ready`` rises at the next rising edge, and
+the beat is taken at the edge after that. After a core reset the sender
+starts again with a header.
 
 Drain port
 ----------
@@ -264,8 +264,8 @@ START while a horizon runs          stays pending; taken in the cycle after the 
 START while one is pending          ignored, sets ``START_PENDING``
 START with an open load to its      waits until that load is complete; ``load_ready``
 knot buffer or ``link_mem``         stays active for it
-load to a memory the horizon reads  data beats wait until the horizon ends and are taken
-                                    from the next edge (see Load port)
+load to a memory the horizon reads  data beats wait until the horizon ends, and the first
+                                    is taken two edges after the end (see Load port)
 ring write during a horizon         takes effect at once in the ring registers; the running
                                     horizon keeps its copy
 drain while a buffer fills          only complete knots are drained, in order

@@ -1,6 +1,6 @@
 diff -ruN a/rtl/batch_sched.sv b/rtl/batch_sched.sv
---- a/rtl/batch_sched.sv	2026-12-25 03:29:08.588911720 +0000
-+++ b/rtl/batch_sched.sv	2026-12-25 03:29:13.068188376 +0000
+--- a/rtl/batch_sched.sv	2026-12-25 16:04:24.485138376 +0000
++++ b/rtl/batch_sched.sv	2026-12-25 16:04:26.120184911 +0000
 @@ -25,6 +25,7 @@
    output logic                  busy,
    output logic                  horizon_active,
@@ -17,9 +17,18 @@ diff -ruN a/rtl/batch_sched.sv b/rtl/batch_sched.sv
    logic   fill_due;
    logic   step_clk;
    logic   count_clk;
+@@ -97,7 +97,7 @@
+   end
+ 
+   assign busy = phase != IDLE;
+-  assign horizon_active = busy | !round_due;
++  assign horizon_active = busy;
+ 
+   // knot and round counters
+   clock_gate u_step_gate (
 diff -ruN a/rtl/port_wait.sv b/rtl/port_wait.sv
 --- a/rtl/port_wait.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/port_wait.sv	2026-12-25 03:29:23.402506635 +0000
++++ b/rtl/port_wait.sv	2026-12-25 16:04:24.499713670 +0000
 @@ -0,0 +1,105 @@
 +// Port wait counters (ECO 1): the core_clk cycles in which the load port or
 +// the drain port holds its partner back, over the last completed period. A
@@ -127,8 +136,8 @@ diff -ruN a/rtl/port_wait.sv b/rtl/port_wait.sv
 +
 +endmodule
 diff -ruN a/rtl/rbd_grad.sv b/rtl/rbd_grad.sv
---- a/rtl/rbd_grad.sv	2026-12-25 03:29:08.589833628 +0000
-+++ b/rtl/rbd_grad.sv	2026-12-25 03:29:23.578165573 +0000
+--- a/rtl/rbd_grad.sv	2026-12-25 16:04:24.486706118 +0000
++++ b/rtl/rbd_grad.sv	2026-12-25 16:04:24.499966474 +0000
 @@ -2,7 +2,9 @@
  // The host loads knots and the link model, starts a horizon over the register
  // ring, and drains one Jacobian block per knot. The broadcast bus and the
@@ -229,8 +238,8 @@ diff -ruN a/rtl/rbd_grad.sv b/rtl/rbd_grad.sv
    assign scan_out[18:16] = '0;
  
 diff -ruN a/rtl/ring_node.sv b/rtl/ring_node.sv
---- a/rtl/ring_node.sv	2026-12-25 03:29:08.589971838 +0000
-+++ b/rtl/ring_node.sv	2026-12-25 03:29:13.069127888 +0000
+--- a/rtl/ring_node.sv	2026-12-25 16:04:24.486936350 +0000
++++ b/rtl/ring_node.sv	2026-12-25 16:04:24.500305931 +0000
 @@ -18,7 +18,9 @@
    output logic [55:0] k_table,
    output logic        start_write,
@@ -261,8 +270,8 @@ diff -ruN a/rtl/ring_node.sv b/rtl/ring_node.sv
          if ((in_data >= REGISTER_K) & (in_data < REGISTER_K + 8'd14)) begin
            read_value = {28'd0, k_table[4*in_data[3:0] +: 4]};
 diff -ruN a/tb/rbd_grad_tb.sv b/tb/rbd_grad_tb.sv
---- a/tb/rbd_grad_tb.sv	2026-12-25 03:29:08.590708890 +0000
-+++ b/tb/rbd_grad_tb.sv	2026-12-25 04:22:40.176557034 +0000
+--- a/tb/rbd_grad_tb.sv	2026-12-25 16:04:24.488270854 +0000
++++ b/tb/rbd_grad_tb.sv	2026-12-25 16:15:46.480998929 +0000
 @@ -19,6 +19,8 @@
    localparam logic [7:0] REG_START = 8'h02;
    localparam logic [7:0] REG_STATUS = 8'h03;
@@ -347,7 +356,7 @@ diff -ruN a/tb/rbd_grad_tb.sv b/tb/rbd_grad_tb.sv
    localparam int COMPARED = 64;
    localparam int CORE_SHIFT = ((TILE_CHAIN_LIMIT > TOP_CHAIN_LIMIT) ? TILE_CHAIN_LIMIT : TOP_CHAIN_LIMIT) + COMPARED + 1;
    localparam int RING_SHIFT = RING_CHAIN_LIMIT + COMPARED + 1;
-@@ -1533,6 +1544,623 @@
+@@ -1533,6 +1544,675 @@
      run_horizon(SHORT, 0, 1, 0, "after test mode");
    endtask
  
@@ -388,6 +397,10 @@ diff -ruN a/tb/rbd_grad_tb.sv b/tb/rbd_grad_tb.sv
 +  int header_beats = 0;
 +  bit held_armed = 1'b0;
 +  longint held_edge = -1;
++  bit held_judged = 1'b0;
++  int held_target = 0;
++  longint held_header = -1;
++  longint held_taken = -1;
 +  longint drain_index = 0;
 +  longint queued_words = 0;
 +  longint last_knot_index [int];
@@ -427,10 +440,14 @@ diff -ruN a/tb/rbd_grad_tb.sv b/tb/rbd_grad_tb.sv
 +      if (load_valid === 1'b1 && load_ready === 1'b1) begin
 +        if (header_beats == 0) begin
 +          header_beats = int'(load_data[23:16]);
++          if (held_judged && held_header < 0)
++            held_header = core_cycle;
 +        end else begin
 +          header_beats = header_beats - 1;
 +          if (held_armed && held_edge < 0)
 +            held_edge = core_cycle;
++          if (held_judged && held_header >= 0 && held_taken < 0)
++            held_taken = core_cycle;
 +        end
 +      end
 +
@@ -541,6 +558,10 @@ diff -ruN a/tb/rbd_grad_tb.sv b/tb/rbd_grad_tb.sv
 +    end
 +    held_edge = -1;
 +    held_armed = 1'b1;
++    held_judged = 1'b1;
++    held_target = (held == HELD_LINK) ? TARGET_LINK : held_buffer;
++    held_header = -1;
++    held_taken = -1;
 +    if (held == HELD_LINK) begin
 +      queue_link(SHORT);
 +    end else begin
@@ -582,6 +603,38 @@ diff -ruN a/tb/rbd_grad_tb.sv b/tb/rbd_grad_tb.sv
 +    #1.0;
 +    ring_read(register, value);
 +    taken = ring_last_cycle + 1;
++  endtask
++
++  // The held load's first data beat is offered from the third edge after its header at the
++  // latest, so with its header three edges before the end edge it waits at that edge. It
++  // must then be taken within HELD_RELEASE edges after it.
++  localparam int HELD_RELEASE = 2;
++  int held_knot_hits = 0;
++  int held_link_hits = 0;
++
++  task automatic check_held_beat(longint end_edge, string what);
++    string memory;
++    memory = (held_target == TARGET_LINK) ? "link_mem" : $sformatf("knot_mem %0d", held_target);
++    if (held_header < 0 || held_header + 3 > end_edge) begin
++      fail($sformatf("%s: bench error, the held load's header to %s was taken at cycle %0d, too late for the end edge %0d",
++                     what, memory, held_header, end_edge));
++      return;
++    end
++    if (held_target == TARGET_LINK)
++      held_link_hits = held_link_hits + 1;
++    else
++      held_knot_hits = held_knot_hits + 1;
++    while (core_cycle <= end_edge + HELD_RELEASE)
++      @(posedge core_clk);
++    if (held_taken < 0)
++      fail($sformatf("%s: data beat to %s held by the horizon still waits, %0d cycles after its end edge %0d, limit %0d",
++                     what, memory, core_cycle - end_edge, end_edge, HELD_RELEASE));
++    else if (held_taken <= end_edge || held_taken > end_edge + HELD_RELEASE)
++      fail($sformatf("%s: data beat to %s held by the horizon taken at cycle %0d, %0d cycles after its end edge %0d, limit %0d",
++                     what, memory, held_taken, held_taken - end_edge, end_edge, HELD_RELEASE));
++    else
++      note($sformatf("%s: data beat to %s held by the horizon taken %0d cycles after its end edge",
++                     what, memory, held_taken - end_edge));
 +  endtask
 +
 +  // One read placed after the horizon's end, then both counts and STATUS. The end edge is
@@ -657,7 +710,12 @@ diff -ruN a/tb/rbd_grad_tb.sv b/tb/rbd_grad_tb.sv
 +      period_start = first;
 +      if (load_value[15:0] == WAIT_LIMIT || drain_value[15:0] == WAIT_LIMIT)
 +        period_known = 1'b0;
++
++      // A saturated LOAD_WAIT no longer pins the end edge, so a held beat is not judged then.
++      if (held_judged && load_value[15:0] != WAIT_LIMIT)
++        check_held_beat(first, what);
 +    end
++    held_judged = 1'b0;
 +
 +    // the placed read: new values from the bound on, old or new one edge before, never a mix
 +    case (register)
@@ -966,12 +1024,15 @@ diff -ruN a/tb/rbd_grad_tb.sv b/tb/rbd_grad_tb.sv
 +    note($sformatf("reads exactly at the 10th ring edge after the end: %0d, at the 9th: %0d", bound_hits, before_hits));
 +    if (bound_hits == 0 || before_hits == 0)
 +      fail("no read fell exactly on the 10th, or the 9th, ring edge after an end");
++    note($sformatf("held data beats judged: %0d to a knot buffer, %0d to link_mem", held_knot_hits, held_link_hits));
++    if (held_knot_hits == 0 || held_link_hits == 0)
++      fail("no held data beat was judged against its horizon's end, to a knot buffer or to link_mem");
 +  endtask
 +
    // watchdog and test selection
    bit selected = 1'b0;
  
-@@ -1556,6 +2184,7 @@
+@@ -1556,6 +2236,7 @@
        "crossing_resets": return 8;
        "backpressure": return 16;
        "load_rules": return 8;
@@ -979,7 +1040,7 @@ diff -ruN a/tb/rbd_grad_tb.sv b/tb/rbd_grad_tb.sv
        default: return 2;
      endcase
    endfunction
-@@ -1573,7 +2202,7 @@
+@@ -1573,7 +2254,7 @@
          finish_run();
        end
      join_none
@@ -988,7 +1049,7 @@ diff -ruN a/tb/rbd_grad_tb.sv b/tb/rbd_grad_tb.sv
        fail({"unknown test ", test_name});
        finish_run();
      end
-@@ -1668,5 +2297,13 @@
+@@ -1668,5 +2349,13 @@
        end_of_test();
      end
    end
