@@ -225,7 +225,10 @@ run                    what it covers
                        (0xFFFF); a core reset alone in each of ring cycles 1 to
                        6 after a status transfer, reads during the reset and at
                        the first, seventh and eighth ring edge after it; both
-                       resets, then a first-access read and a first period
+                       resets, then a first-access read and a first period;
+                       five loads that a horizon holds back (four to a knot
+                       buffer, one to ``link_mem``), each data beat taken at
+                       most two edges after the horizon's end edge
 =====================  =========================================================
 
 The scan-shift check's limits follow the patched netlist: 5,166 flops of the
@@ -246,6 +249,13 @@ after a core reset) the counts are exact. One read a horizon is placed at
 the 10th ring edge after the bound on the end edge, where the new values are
 required, or at the 9th, where old or new are allowed. Eight reads landed
 exactly on the 10th or 9th edge after the end edge itself.
+
+The held-beat check finds the end edge as the counter check does, from
+LOAD_WAIT, DRAIN_WAIT and the bench's own wait log, and fails as a bench
+error if the held load's header was not taken at least three edges before
+it. On the patched RTL without ``horizon_active = busy`` it fails in all
+five cases, the beat taken 281 edges after the end in three of them and 3
+edges after it in the two back-to-back cases, and it passes with the mend.
 
 Checks seen to fail, each on a scratch copy of the bench and then restored:
 the expected load count one high (fails in the quiet periods), the expected
@@ -269,6 +279,12 @@ Not checked by the bench:
 * DRAIN_WAIT is 0 in most first periods after a core reset; only the
   both-resets period has a nonzero value.
 * The STATUS reads at the bound compare only ``horizons done``.
+* Held beats are judged against the end edge that the counters give, so an
+  error in the counters' snapshot edge would move the reference. A saturated
+  period is not judged, only ``port_waits`` exercises the rule
+  (``load_rules`` checks only that a beat is not taken early), and a
+  ``link_mem`` load that stays held because a pending START begins the next
+  horizon at once is not run.
 
 The mutants of the patched design (default seed) meet both bars. Their
 survivors are the released top's 5, 11 (numbered 12 in this draw), 106 and
