@@ -20,7 +20,7 @@ CHECKS_MEMORY_MODELS := tb/models/fakeram_256x64.sv tb/models/fakeram7_128x64.sv
 CHECKS_STA = $(PYTHON) scripts/run_sta.py $(1) --level $(2) --tile-signoff $(TILE_SIGNOFF_DIR) \
   --top-signoff $(TOP_SIGNOFF_DIR) --work $(CHECKS_WORK) --threads 3
 
-.PHONY: checks checks-tile checks-top check-clock-tile check-clock-top check-flat-tile check-flat-top \
+.PHONY: checks checks-tile checks-top check-clock-tile check-clock-top check-flat-tile check-flat-top check-flat-top-shift \
   check-vt-tile check-vt-top check-channels check-scan-tile check-scan-top
 
 help::
@@ -30,7 +30,7 @@ help::
 
 checks: checks-tile checks-top
 checks-tile: check-clock-tile check-flat-tile check-vt-tile check-scan-tile
-checks-top: check-clock-top check-flat-top check-vt-top check-channels check-scan-top
+checks-top: check-clock-top check-flat-top check-flat-top-shift check-vt-top check-channels check-scan-top
 
 # clock tree at SS, TT and FF
 # Without a sign-off run the tile is read from its database, with estimated
@@ -47,6 +47,10 @@ check-flat-tile:
 
 check-flat-top:
 	$(call CHECKS_STA,timing,top) --odb $(CHECKS_TILE_DB)
+
+# flat timing in shift, with the paths from scan_en into the tiles
+check-flat-top-shift:
+	$(call CHECKS_STA,timing,top) --mode shift --odb $(CHECKS_TILE_DB)
 
 # SLVT share at each level
 check-vt-tile:

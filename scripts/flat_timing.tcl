@@ -112,6 +112,35 @@ if {[info exists ::env(CHECK_REPORT)]} {
     report_checks -path_delay min -format full_clock_expanded -digits 1
 }
 
+# scan enable in shift mode
+# The tiles' views may lack checks on scan_en, so the paths from the block's
+# scan_en through each tile's pin to its SE pins and clock-gate test enables
+# are reported and judged here, across the hierarchy.
+set mode [expr {[info exists ::env(CHECK_MODE)] ? $::env(CHECK_MODE) : "func"}]
+if {$mode eq "shift"} {
+    set through [get_pins -quiet */scan_en]
+    set what "the [llength $through] tile pins scan_en"
+    if {![llength $through]} {
+        set through [get_ports scan_en]
+        set what "the port scan_en"
+    }
+    foreach {check min_max} {setup max hold min} {
+        set ends [find_timing_paths -through $through -path_delay $min_max -group_path_count 1]
+        if {![llength $ends]} {
+            set passed 0
+            puts "FAIL no $check path through $what"
+            continue
+        }
+        set slack [get_property [lindex $ends 0] slack]
+        set good [expr {$slack >= 0 || ($check eq "setup" && !$judge_setup)}]
+        set passed [expr {$passed && $good}]
+        puts [format "%s %s through %s: worst slack %.1f ps, %s to %s" [verdict $good] $check $what $slack \
+            [regsub -all {\\} [get_full_name [get_property [lindex $ends 0] startpoint]] {}] \
+            [regsub -all {\\} [get_full_name [get_property [lindex $ends 0] endpoint]] {}]]
+        report_checks -through $through -path_delay $min_max -format full_clock_expanded -digits 1
+    }
+}
+
 # accumulators by lane
 # Lanes work in threes, so lane number = 3 * unit + lane within the unit.
 set level_name [get_name [[sta::top_instance] cell]]

@@ -50,7 +50,8 @@ def sessions(args):
     """Environment of each corner's session, and what it reads."""
     work = {}
     for corner in CORNERS[args.check]:
-        environment = {"CHECK_CORNER": corner, "CHECK_LEVEL": args.level, "CHECK_SDC": args.sdc}
+        environment = {"CHECK_CORNER": corner, "CHECK_LEVEL": args.level, "CHECK_SDC": args.sdc,
+                       "CHECK_MODE": args.mode}
         tile = signed_off(args.tile_signoff, corner)
         top = signed_off(args.top_signoff, corner) if args.level == "top" else None
         if args.level == "top" and top and tile:
@@ -126,13 +127,15 @@ def main():
                         help="the tile's sign-off folder, with layout/final.v and parasitics/CORNER.spef")
     parser.add_argument("--top-signoff", default=os.path.join(ROOT, "build", "signoff", TOP))
     parser.add_argument("--odb", help="the tile's database, read with estimated parasitics when it has no sign-off run")
-    parser.add_argument("--sdc", help="functional constraints (default: the level's)")
+    parser.add_argument("--mode", choices=["func", "shift"], default="func",
+                        help="the mode whose constraints are read; shift also judges the paths from scan_en")
+    parser.add_argument("--sdc", help="constraints (default: the level's for the mode)")
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "checks"))
     parser.add_argument("--threads", type=int, default=3, help="corners run at once")
     args = parser.parse_args()
     level_name = TOP if args.level == "top" else TILE
-    args.sdc = args.sdc or os.path.join(ROOT, "constraints", f"{level_name}_func.sdc")
-    title = f"{TITLES[args.check]} of {level_name}"
+    args.sdc = args.sdc or os.path.join(ROOT, "constraints", f"{level_name}_{args.mode}.sdc")
+    title = f"{TITLES[args.check]} of {level_name}" + (f" in {args.mode}" if args.mode != "func" else "")
 
     if not os.environ.get("FLOW_HOME"):
         print("run_sta: FLOW_HOME is not set, so the kit's Liberty can't be found")
@@ -158,7 +161,7 @@ def main():
         print(f"FAIL {title}")
         sys.exit(1)
 
-    folder = os.path.join(args.work, f"{args.check}_{level_name}")
+    folder = os.path.join(args.work, f"{args.check}_{level_name}" + (f"_{args.mode}" if args.mode != "func" else ""))
     verdicts = execute(args, work, folder)
     passed = all(verdicts) and len(verdicts) == len(CORNERS[args.check])
     print(f"{'PASS' if passed else 'FAIL'} {title} at {', '.join(CORNERS[args.check])}")
