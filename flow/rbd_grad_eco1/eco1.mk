@@ -91,13 +91,12 @@ ECO1_ORFS = $(call orfs,ECO1_STAGE,$(1),TOP_RTL='$(abspath $(TOP_RTL))' TILE_VIE
 
 # The repair keeps the released last repair's hold margin.
 ECO1_HOLD_MARGIN := $(TOP_ECO_HOLD_MARGIN)
-ECO1_SETTINGS := ECO1_HOLD_MARGIN=$(ECO1_HOLD_MARGIN) $(TOP_ROUTE_SETTINGS)
 # New nets of small drivers longer than this (um) get a driving buffer.
 ECO1_LONG_NET := 40
-ECO1_FIX_SETTINGS := $(ECO1_SETTINGS) ECO1_LONG_NET=$(ECO1_LONG_NET)
+ECO1_SETTINGS := ECO1_HOLD_MARGIN=$(ECO1_HOLD_MARGIN) ECO1_LONG_NET=$(ECO1_LONG_NET) $(TOP_ROUTE_SETTINGS)
 ECO1_INPUTS := $(TOP_BUILD)/eco.stamp $(GRAFT_BUILD)/graft.stamp flow/rbd_grad_eco1/eco1.tcl \
   flow/rbd_grad_eco1/query.tcl flow/rbd_grad_eco1/route.tcl constraints/rbd_grad_flow.sdc \
-  flow/rbd_grad/eco_setup.tcl flow/rbd_grad/final_report.tcl
+  flow/rbd_grad/eco_setup.tcl flow/rbd_grad/final_report.tcl flow/rbd_grad/detail_route_setup.tcl
 
 .PHONY: eco1
 help::
@@ -128,53 +127,19 @@ $(ECO1_STAGE_BUILD)/eco1.odb $(ECO1_STAGE_BUILD)/eco1.gds $(ECO1_STAGE_BUILD)/sc
 # spine around them, for the README
 .PHONY: eco1-image
 eco1-image: $(ECO1_STAGE_BUILD)/$(ECO1_LAST).gds flow/rbd_grad_eco1/image.py
-	$(PYTHON_EXE) flow/rbd_grad_eco1/image.py $(ECO1_STAGE_BUILD)/$(ECO1_LAST).gds $(ECO1_REPORTS)/new_cells_fix.txt \
+	$(PYTHON_EXE) flow/rbd_grad_eco1/image.py $(ECO1_STAGE_BUILD)/$(ECO1_LAST).gds $(ECO1_REPORTS)/new_cells.txt \
 	  runs/rbd_grad_eco1_layout.png runs/rbd_grad_eco1_inset.png
 
-# Last repair of the new paths on the routed ECO, from extracted parasitics:
-# sizes and buffers on nets of the ECO's own cells, routed as the ECO stage
-# routes. Its result is the fill stage of a variant of its own, which writes
-# the final database and GDS that sign-off takes (ECO1_LAST).
-ECO1_FIX_RESULTS := $(ECO1_STAGE_BUILD)/orfs/results/asap7/rbd_grad/eco1_fix
-ECO1_FIX_ORFS = $(call ECO1_ORFS,$(1),FLOW_VARIANT=eco1_fix $(2))
-ECO1_FIX_INPUTS := $(ECO1_STAGE_BUILD)/eco1.stamp flow/rbd_grad_eco1/eco1_fix.tcl flow/rbd_grad_eco1/route.tcl \
-  flow/common/extract.tcl
-
-.PHONY: eco1-fix
-help::
-	@echo "make eco1-fix           last repair of ECO 1's new paths, from    build/rbd_grad_eco1/eco1_fix.odb, .gds"
-	@echo "                        extracted parasitics, and its route"
-eco1-fix: $(ECO1_STAGE_BUILD)/eco1_fix.odb
-
-$(ECO1_STAGE_BUILD)/eco1_fix.stamp: $(ECO1_FIX_INPUTS) FORCE
-	$(call stamp,$@,$(ECO1_FIX_INPUTS),$(ECO1_FIX_SETTINGS))
-
-$(ECO1_STAGE_BUILD)/eco1_fix.odb $(ECO1_STAGE_BUILD)/eco1_fix.gds &: $(ECO1_STAGE_BUILD)/eco1_fix.stamp \
-  $(ECO1_STAGE_BUILD)/eco1.odb
-	mkdir -p $(ECO1_FIX_RESULTS)
-	$(call ECO1_FIX_ORFS,run,RUN_SCRIPT=$(CURDIR)/flow/common/extract.tcl RUN_LOG_NAME_STEM=eco1_fix_extract \
-	  EXTRACT_DB=$(CURDIR)/$(ECO1_STAGE_BUILD)/eco1.odb EXTRACT_SPEF=$(CURDIR)/$(ECO1_FIX_RESULTS)/eco1_in.spef)
-	$(call ECO1_FIX_ORFS,run,RUN_SCRIPT=$(CURDIR)/flow/rbd_grad_eco1/eco1_fix.tcl RUN_LOG_NAME_STEM=eco1_fix \
-	  ECO1_FIX_IN=$(CURDIR)/$(ECO1_STAGE_BUILD)/eco1.odb ECO1_FIX_OUT=$(CURDIR)/$(ECO1_FIX_RESULTS)/6_1_fill.odb \
-	  ECO1_SPEF=$(CURDIR)/$(ECO1_FIX_RESULTS)/eco1_in.spef ECO1_SDC=$(CURDIR)/constraints/rbd_grad_flow.sdc \
-	  ECO1_SETUP=$(CURDIR)/flow/rbd_grad/eco_setup.tcl ECO1_CELLS=$(CURDIR)/$(ECO1_REPORTS)/new_cells.txt \
-	  ECO1_CELLS_OUT=$(CURDIR)/$(ECO1_REPORTS)/new_cells_fix.txt $(ECO1_FIX_SETTINGS))
-	cp $(TOP_RESULTS)/6_1_fill.sdc $(ECO1_FIX_RESULTS)/6_1_fill.sdc
-	$(call ECO1_FIX_ORFS,do-6_report do-gds)
-	$(foreach mode,func shift,$(call ECO1_FIX_ORFS,run,RUN_SCRIPT=$(CURDIR)/flow/rbd_grad/final_report.tcl \
-	  RUN_LOG_NAME_STEM=eco1_fix_report_$(mode) REPORT_DB=$(CURDIR)/$(ECO1_FIX_RESULTS)/6_final.odb REPORT_MODE=$(mode) \
-	  REPORT_NAME=eco1_fix TOP_REPORTS=$(CURDIR)/$(ECO1_REPORTS)) &&) true
-	cp $(ECO1_FIX_RESULTS)/6_final.gds $(ECO1_STAGE_BUILD)/eco1_fix.gds
-	cp $(ECO1_FIX_RESULTS)/6_final.odb $(ECO1_STAGE_BUILD)/eco1_fix.odb
-
 # The router's check around the new cells, on the released database and on
-# the repaired ECO, and a route of both nets of every violation that is new:
+# the ECO stage's, and a route of both nets of every violation that is new:
 # the ECO's routes hold the other wires as fixed shapes, against which the
-# router does not check corner spacing. The result is the database that
-# sign-off takes (ECO1_LAST).
+# router does not check corner spacing. A second round of check and route
+# takes what the first one left. The result is the database that sign-off
+# takes (ECO1_LAST).
 ECO1_DRC_RESULTS := $(ECO1_STAGE_BUILD)/orfs/results/asap7/rbd_grad/eco1_drc
 ECO1_DRC_ORFS = $(call ECO1_ORFS,$(1),FLOW_VARIANT=eco1_drc $(2))
-ECO1_DRC_INPUTS := $(ECO1_STAGE_BUILD)/eco1_fix.stamp flow/rbd_grad_eco1/eco1_drc.tcl flow/rbd_grad_eco1/route.tcl
+ECO1_DRC_INPUTS := $(ECO1_STAGE_BUILD)/eco1.stamp flow/rbd_grad_eco1/eco1_drc.tcl flow/rbd_grad_eco1/route.tcl \
+  flow/rbd_grad/detail_route_setup.tcl
 
 .PHONY: eco1-drc
 help::
@@ -185,20 +150,24 @@ eco1-drc: $(ECO1_STAGE_BUILD)/eco1_drc.odb
 $(ECO1_STAGE_BUILD)/eco1_drc.stamp: $(ECO1_DRC_INPUTS) FORCE
 	$(call stamp,$@,$(ECO1_DRC_INPUTS),$(ECO1_SETTINGS))
 
-# eco1_drc STEP IN [VARIABLES]
-eco1_drc = $(call ECO1_DRC_ORFS,run,RUN_SCRIPT=$(CURDIR)/flow/rbd_grad_eco1/eco1_drc.tcl RUN_LOG_NAME_STEM=eco1_drc_$(1) \
+# eco1_drc STEP IN LOG [VARIABLES]
+eco1_drc = $(call ECO1_DRC_ORFS,run,RUN_SCRIPT=$(CURDIR)/flow/rbd_grad_eco1/eco1_drc.tcl RUN_LOG_NAME_STEM=eco1_drc_$(3) \
   ECO1_DRC_STEP=$(1) ECO1_DRC_IN=$(CURDIR)/$(2) ECO1_SDC=$(CURDIR)/constraints/rbd_grad_flow.sdc \
   ECO1_SETUP=$(CURDIR)/flow/rbd_grad/eco_setup.tcl \
-  ECO1_DRC_AREAS=$(CURDIR)/$(ECO1_DRC_RESULTS)/areas.txt $(ECO1_SETTINGS) $(3))
+  ECO1_DRC_AREAS=$(CURDIR)/$(ECO1_DRC_RESULTS)/areas.txt $(ECO1_SETTINGS) $(4))
 
 $(ECO1_STAGE_BUILD)/eco1_drc.odb $(ECO1_STAGE_BUILD)/eco1_drc.gds &: $(ECO1_STAGE_BUILD)/eco1_drc.stamp \
-  $(ECO1_STAGE_BUILD)/eco1_fix.odb $(TOP_BUILD)/eco.odb
+  $(ECO1_STAGE_BUILD)/eco1.odb $(TOP_BUILD)/eco.odb
 	mkdir -p $(ECO1_DRC_RESULTS)
-	$(call eco1_drc,areas,$(ECO1_STAGE_BUILD)/eco1_fix.odb,ECO1_CELLS=$(CURDIR)/$(ECO1_REPORTS)/new_cells_fix.txt)
-	$(call eco1_drc,check,$(TOP_BUILD)/eco.odb,ECO1_DRC_OUT=$(CURDIR)/$(ECO1_DRC_RESULTS)/before.txt)
-	$(call eco1_drc,check,$(ECO1_STAGE_BUILD)/eco1_fix.odb,ECO1_DRC_OUT=$(CURDIR)/$(ECO1_DRC_RESULTS)/now.txt)
-	$(call eco1_drc,route,$(ECO1_STAGE_BUILD)/eco1_fix.odb,ECO1_DRC_BEFORE=$(CURDIR)/$(ECO1_DRC_RESULTS)/before.txt \
-	  ECO1_DRC_NOW=$(CURDIR)/$(ECO1_DRC_RESULTS)/now.txt ECO1_DRC_OUT=$(CURDIR)/$(ECO1_DRC_RESULTS)/6_1_fill.odb)
+	$(call eco1_drc,areas,$(ECO1_STAGE_BUILD)/eco1.odb,areas,ECO1_CELLS=$(CURDIR)/$(ECO1_REPORTS)/new_cells.txt)
+	$(call eco1_drc,check,$(TOP_BUILD)/eco.odb,check_before,ECO1_DRC_OUT=$(CURDIR)/$(ECO1_DRC_RESULTS)/before.txt) & before=$$!; \
+	  $(call eco1_drc,check,$(ECO1_STAGE_BUILD)/eco1.odb,check_1,ECO1_DRC_OUT=$(CURDIR)/$(ECO1_DRC_RESULTS)/check_1.txt) && \
+	  wait $$before
+	$(call eco1_drc,route,$(ECO1_STAGE_BUILD)/eco1.odb,route_1,ECO1_DRC_BEFORE=$(CURDIR)/$(ECO1_DRC_RESULTS)/before.txt \
+	  ECO1_DRC_NOW=$(CURDIR)/$(ECO1_DRC_RESULTS)/check_1.txt ECO1_DRC_OUT=$(CURDIR)/$(ECO1_DRC_RESULTS)/route_1.odb)
+	$(call eco1_drc,check,$(ECO1_DRC_RESULTS)/route_1.odb,check_2,ECO1_DRC_OUT=$(CURDIR)/$(ECO1_DRC_RESULTS)/check_2.txt)
+	$(call eco1_drc,route,$(ECO1_DRC_RESULTS)/route_1.odb,route_2,ECO1_DRC_BEFORE=$(CURDIR)/$(ECO1_DRC_RESULTS)/before.txt \
+	  ECO1_DRC_NOW=$(CURDIR)/$(ECO1_DRC_RESULTS)/check_2.txt ECO1_DRC_OUT=$(CURDIR)/$(ECO1_DRC_RESULTS)/6_1_fill.odb)
 	cp $(TOP_RESULTS)/6_1_fill.sdc $(ECO1_DRC_RESULTS)/6_1_fill.sdc
 	$(call ECO1_DRC_ORFS,do-6_report do-gds)
 	$(foreach mode,func shift,$(call ECO1_DRC_ORFS,run,RUN_SCRIPT=$(CURDIR)/flow/rbd_grad/final_report.tcl \

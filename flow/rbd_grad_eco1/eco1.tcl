@@ -92,6 +92,33 @@ for {set bit 0} {$bit < 16} {incr bit} {
     dict set found "response_next\[$bit\]" [eco_pin_net [format {u_ring_node/response\[%d\]$_SDFF_PP0_} [expr {$bit + 8}]] D]
 }
 
+# Load port
+# A beat held by a horizon is taken from the edge after the horizon's end,
+# so horizon_active becomes busy. Its inverter read the AND of the idle
+# state and round due, and now reads the idle state alone. The AND keeps
+# its place, without a load.
+proc eco_source_net {net} {
+    for {set depth 0} {$depth < 8} {incr depth} {
+        set driver [eco_driver $net]
+        if {$driver eq "NULL" || ![eco_is_buffer [$driver getInst]]} {
+            return $net
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    utl::error FLW 1048 "eco1: no source of [$net getName] within 8 buffers"
+}
+set inverter [[eco_driver [eco_named_net horizon_active]] getInst]
+set idle [eco_source_net [[[[eco_driver [eco_named_net busy]] getInst] findITerm A] getNet]]
+set round_gate [[eco_driver [eco_source_net [[$inverter findITerm A] getNet]]] getInst]
+set round_inputs [lmap iterm [$round_gate getITerms] {expr {[$iterm isInputSignal] ? [[eco_source_net [$iterm getNet]] getName] : [continue]}}]
+if {![string match INV* [[$inverter getMaster] getName]] || ![string match AND2* [[$round_gate getMaster] getName]] ||
+        [lsearch -exact $round_inputs [$idle getName]] < 0} {
+    utl::error FLW 1011 "eco1: horizon_active is not the inverse of idle and round due ([$inverter getName], [$round_gate getName] on $round_inputs)"
+}
+[$inverter findITerm A] disconnect
+[$inverter findITerm A] connect $idle
+utl::info FLW 1012 "eco1: [$inverter getName] drives horizon_active from [$idle getName], [$round_gate getName] has no load"
+
 # Resets and scan enable come from the nearest net of their buffer trees
 # with the right polarity, so the new loads stay local.
 set core_reset_root [eco_pin_net {core_reset_pipe\[2\]$_DFF_P_} QN]
@@ -326,16 +353,21 @@ for {set pass 0} {$pass < 20} {incr pass} {
 # wire crosses (flow/rbd_grad_eco1/route.tcl), anchored cells first.
 set ordered [concat [lmap inst $new_cells {expr {[dict exists $anchors [$inst getName]] ? $inst : [continue]}}] \
     [lmap inst $new_cells {expr {[dict exists $anchors [$inst getName]] ? [continue] : $inst}}]]
-set crossed 0
-foreach inst $ordered {
-    lassign [dict get $place [$inst getName]] x y
+proc eco_place_at {inst x y} {
     set master [$inst getMaster]
     set site [eco_route::pick_site $master [expr {int($x - [$master getWidth] / 2)}] [expr {int($y - [$master getHeight] / 2)}] 20000]
     if {$site eq ""} {
         utl::error FLW 1022 "eco1: no free site within 20 um of the aim of [$inst getName]"
     }
     eco_route::take_site $inst {*}[lrange $site 0 2]
-    if {[lindex $site 3] > 0} { incr crossed }
+    return [expr {[lindex $site 3] > 0}]
+}
+proc eco_place_beside {inst other} {
+    eco_place_at $inst {*}[eco_center $other]
+}
+set crossed 0
+foreach inst $ordered {
+    incr crossed [eco_place_at $inst {*}[dict get $place [$inst getName]]]
 }
 utl::info FLW 1023 "eco1: [llength $ordered] cells on free sites, $crossed of them with another net's wire over a pin"
 
@@ -398,7 +430,9 @@ foreach inst $flops {
         u_port_wait/load_flag* - u_port_wait/u_load_counter/* { dict lappend groups 16 $inst }
         u_port_wait/drain_flag* - u_port_wait/u_drain_counter/* { dict lappend groups 17 $inst }
         u_status_crossing/hold* {
-            regexp {hold\[(\d+)\]} $name -> bit
+            if {![regexp {hold\[(\d+)\]} [string map {\\ {}} $name] -> bit]} {
+                utl::error FLW 1010 "eco1: no bit in $name"
+            }
             dict lappend groups [expr {$bit < 35 ? 16 : 17}] $inst
         }
         default { utl::error FLW 1008 "eco1: no chain for $name" }
@@ -454,14 +488,13 @@ dict for {chain group} $groups {
         }
     }
     # The repair can't buffer a net ahead of a released cell's pin, so the
-    # link back into the released chain gets its hold buffer here.
+    # link back into the released chain gets its hold buffer here. It sits
+    # beside the chain's last new flop and drives the way back.
     set link [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] eco1/scan_link_$chain]
     set link_net [odb::dbNet_create $block eco1/scan_link_${chain}_net]
     [$link findITerm A] connect $previous
     [$link findITerm Y] connect $link_net
-    lassign [eco_center $after] x y
-    $link setLocation $x $y
-    $link setPlacementStatus PLACED
+    eco_place_beside $link [lindex $order end]
     lappend new_cells $link
     [$after findITerm SI] disconnect
     [$after findITerm SI] connect $link_net
@@ -562,6 +595,32 @@ if {[env_var_exists_and_non_empty ECO1_PLACED]} {
     write_db $::env(ECO1_PLACED)
 }
 
+# Long nets of small new drivers get a buffer beside the driver. The
+# flow's estimates give such nets much less slew than sign-off's extraction
+# (the port flags' outputs, 80 um to the counters, reached 409 ps at SS), so
+# they are found by length.
+set long_nets 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || [llength [$net getBTerms]]} continue
+    set driver ""
+    set new_only 1
+    foreach iterm [$net getITerms] {
+        if {![eco_is_new [$iterm getInst]]} { set new_only 0 }
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {!$new_only || $driver eq "" || [eco_is_buffer $driver]} continue
+    set box [$net getTermBBox]
+    set span [expr {[$box dx] + [$box dy]}]
+    if {$span < [$block micronsToDbu $::env(ECO1_LONG_NET)]} continue
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set buffer [eco_split $net $loads BUFx4f_ASAP7_75t_R "[$driver getName]_drive"]
+    eco_place_beside $buffer $driver
+    lappend new_cells $buffer
+    incr long_nets
+    utl::info FLW 1027 [format "eco1: %s spans %.1f um, buffered beside its driver" [$net getName] [$block dbuToMicrons $span]]
+}
+utl::info FLW 1028 "eco1: $long_nets long nets buffered"
+
 # repair
 # Released cells are not touched: the repair sizes new cells and buffers
 # nets, and the legalizer places what it adds with the released cells fixed.
@@ -618,6 +677,9 @@ foreach net [$block getNets] {
 }
 set added [lmap inst [$block getInsts] {expr {[dict exists $start_cells [$inst getName]] || [eco_is_fill $inst] ? [continue] : $inst}}]
 utl::info FLW 1024 "eco1: [llength $added] cells added, [llength $touched] nets touched"
+if {[env_var_exists_and_non_empty PRE_DETAIL_ROUTE_TCL]} {
+    source $::env(PRE_DETAIL_ROUTE_TCL)
+}
 set rerouted [eco_route::route $added $touched -passes 4]
 utl::info FLW 1025 "eco1: wires of $rerouted nets routed again"
 
