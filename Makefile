@@ -19,6 +19,8 @@ help::
 	@echo "make tile-final         final database, GDS, timing reports   build/rnea_tile/final.odb, final.gds"
 	@echo "make tile-eco           last repair on the routed database    build/rnea_tile/eco.odb, eco.gds"
 	@echo "make tile-views         abstract LEF and SS, TT, FF Liberty   build/rnea_tile/views/"
+	@echo "make tile-views-signoff the same with scan_en live, for the   build/rnea_tile/views_signoff/"
+	@echo "                        tops' sign-off and the hand-off"
 	@echo "make tile-image         picture of the routed tile            runs/rnea_tile_layout.png"
 	@echo "make ci-tile            the tile through global placement, with its constraint,"
 	@echo "                        macro, supply, floorplan and scan chain checks"
@@ -70,7 +72,7 @@ view_files = $(addprefix $(1)/,rnea_tile.lef rnea_tile_views.sdc \
 TILE_VIEW_FILES := $(call view_files,$(TILE_BUILD)/views)
 
 TILE_STAGES := synth floorplan global-place place cts grt route final eco views
-.PHONY: $(addprefix tile-,$(TILE_STAGES)) tile-image ci-tile
+.PHONY: $(addprefix tile-,$(TILE_STAGES)) tile-views-signoff tile-image ci-tile
 
 tile-synth: $(TILE_BUILD)/synth.v
 tile-floorplan: $(TILE_BUILD)/floorplan.odb
@@ -82,6 +84,7 @@ tile-route: $(TILE_BUILD)/route.odb
 tile-final: $(TILE_BUILD)/final.odb
 tile-eco: $(TILE_BUILD)/eco.odb
 tile-views: $(TILE_BUILD)/views/rnea_tile.lef
+tile-views-signoff: $(TILE_BUILD)/views_signoff/rnea_tile.lef
 tile-image: runs/rnea_tile_layout.png
 
 # stamps of each stage's inputs
@@ -122,7 +125,7 @@ $(TILE_BUILD)/synth.v $(TILE_BUILD)/synth.odb $(TILE_BUILD)/synth_stat.txt &: $(
 	$(call TILE_ORFS,do-yosys-canonicalize do-yosys do-1_synth,DONT_USE_CELLS='$(TILE_SYNTH_DONT_USE)')
 	cp $(TILE_RESULTS)/1_synth.odb $(TILE_BUILD)/synth.odb
 	cp $(TILE_BUILD)/orfs/reports/asap7/rnea_tile/base/synth_stat.txt $(TILE_BUILD)/synth_stat.txt
-	cp $(TILE_RESULTS)/1_2_yosys.v $@
+	cp $(TILE_RESULTS)/1_2_yosys.v $(TILE_BUILD)/synth.v
 
 # scan flops are swapped in right after the outline
 $(TILE_BUILD)/floorplan.odb: $(TILE_BUILD)/floorplan.stamp $(TILE_BUILD)/synth.v
@@ -132,7 +135,7 @@ $(TILE_BUILD)/floorplan.odb: $(TILE_BUILD)/floorplan.stamp $(TILE_BUILD)/synth.v
 # chains are stitched after global placement
 $(TILE_BUILD)/global_place.odb $(TILE_BUILD)/scan_chains.txt &: $(TILE_BUILD)/global_place.stamp $(TILE_BUILD)/floorplan.odb
 	$(call TILE_BACKEND_ORFS,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
-	cp $(TILE_RESULTS)/3_3_place_gp.odb $@
+	cp $(TILE_RESULTS)/3_3_place_gp.odb $(TILE_BUILD)/global_place.odb
 
 $(TILE_BUILD)/place.odb: $(TILE_BUILD)/place.stamp $(TILE_BUILD)/global_place.odb
 	$(call TILE_BACKEND_ORFS,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
@@ -164,7 +167,7 @@ $(TILE_BUILD)/final.odb $(TILE_BUILD)/final.gds &: $(TILE_BUILD)/final.stamp $(T
 	cp $(TILE_RESULTS)/6_final.gds $(TILE_BUILD)/final.gds
 	cp $(TILE_RESULTS)/6_final.odb $(TILE_BUILD)/final_untimed.odb
 	$(call tile_timing,$(TILE_BUILD)/final_untimed.odb,final)
-	mv $(TILE_BUILD)/final_untimed.odb $@
+	mv $(TILE_BUILD)/final_untimed.odb $(TILE_BUILD)/final.odb
 
 # Last repair on the routed database. Its result is the fill stage of an
 # ORFS variant of its own, which then writes the final database and GDS.
@@ -181,7 +184,7 @@ $(TILE_BUILD)/eco.odb $(TILE_BUILD)/eco.gds &: $(TILE_BUILD)/eco.stamp $(TILE_BU
 	$(call TILE_BACKEND_ORFS,do-6_report do-gds,FLOW_VARIANT=eco)
 	$(call tile_timing,$(TILE_ECO_RESULTS)/6_final.odb,eco)
 	cp $(TILE_ECO_RESULTS)/6_final.gds $(TILE_BUILD)/eco.gds
-	cp $(TILE_ECO_RESULTS)/6_final.odb $@
+	cp $(TILE_ECO_RESULTS)/6_final.odb $(TILE_BUILD)/eco.odb
 
 # One corner a session: with several loaded, every view gets the slow
 # corner's clock to output.
@@ -189,6 +192,21 @@ $(TILE_VIEW_FILES) &: $(TILE_BUILD)/views.stamp $(TILE_BUILD)/$(TILE_LAST).odb
 	mkdir -p $(TILE_BUILD)/views
 	$(foreach corner,WC TC BC,$(call TILE_BACKEND_ORFS,run,CORNER=$(corner) CORNERS= RUN_SCRIPT=$(CURDIR)/flow/rnea_tile/views.tcl \
 	  RUN_LOG_NAME_STEM=views_$(corner) VIEW_DB=$(CURDIR)/$(TILE_BUILD)/$(TILE_LAST).odb VIEW_DIR=$(CURDIR)/$(TILE_BUILD)/views) &&) true
+
+# Views for sign-off and hand-off, from the same database and script with
+# scan_en live, so that the top's shift mode times the SE pins and clock-gate
+# test enables in the tiles. The layout flow reads the views above.
+TILE_SIGNOFF_VIEWS := $(TILE_BUILD)/views_signoff
+TILE_SIGNOFF_VIEW_FILES := $(call view_files,$(TILE_SIGNOFF_VIEWS))
+
+$(TILE_BUILD)/views_signoff.stamp: $(TILE_VIEWS_INPUTS) FORCE
+	$(call stamp,$@,$(TILE_VIEWS_INPUTS),$(TILE_LAST) VIEW_SCAN_EN=live)
+
+$(TILE_SIGNOFF_VIEW_FILES) &: $(TILE_BUILD)/views_signoff.stamp $(TILE_BUILD)/$(TILE_LAST).odb
+	mkdir -p $(TILE_SIGNOFF_VIEWS)
+	$(foreach corner,WC TC BC,$(call TILE_BACKEND_ORFS,run,CORNER=$(corner) CORNERS= VIEW_SCAN_EN=live \
+	  RUN_SCRIPT=$(CURDIR)/flow/rnea_tile/views.tcl RUN_LOG_NAME_STEM=views_signoff_$(corner) \
+	  VIEW_DB=$(CURDIR)/$(TILE_BUILD)/$(TILE_LAST).odb VIEW_DIR=$(CURDIR)/$(TILE_SIGNOFF_VIEWS)) &&) true
 
 # picture of the routed tile for the run records
 runs/rnea_tile_layout.png: $(TILE_BUILD)/$(TILE_LAST).gds flow/rnea_tile/image.py
@@ -266,7 +284,7 @@ signoff-tile: tile-views
 	signoff run signoff/rnea_tile.toml -D stage=$(TILE_LAST) -j $(SIGNOFF_TILE_JOBS) $(SIGNOFF_ARGS) \
 	  --out build/signoff/rnea_tile; echo $$? > $(SIGNOFF_STATUS)/rnea_tile
 
-signoff-top: signoff-tile build/rbd_grad/$(TOP_LAST).odb
+signoff-top: signoff-tile tile-views-signoff build/rbd_grad/$(TOP_LAST).odb
 	signoff run signoff/rbd_grad.toml -D stage=$(TOP_LAST) -D tile_stage=$(TILE_LAST) -j $(SIGNOFF_TOP_JOBS) \
 	  $(SIGNOFF_ARGS) --out build/signoff/rbd_grad; echo $$? > $(SIGNOFF_STATUS)/rbd_grad
 
@@ -275,7 +293,7 @@ signoff-checks: signoff-top
 
 # ECO 1's sign-off takes the whole machine, so it follows the released
 # top's sign-off and checks.
-signoff-eco1: signoff-tile build/rbd_grad_eco1/$(ECO1_LAST).odb eco1-synth eco1-source | signoff-checks
+signoff-eco1: signoff-tile tile-views-signoff build/rbd_grad_eco1/$(ECO1_LAST).odb eco1-synth eco1-source | signoff-checks
 	signoff run signoff/rbd_grad_eco1.toml -D tile_stage=$(TILE_LAST) -j $(SIGNOFF_ECO1_JOBS) $(SIGNOFF_ARGS) \
 	  --out build/signoff/rbd_grad_eco1; echo $$? > $(SIGNOFF_STATUS)/rbd_grad_eco1
 
@@ -300,25 +318,27 @@ top_handoff = mkdir -p $(1)/flat_timing && \
   rm -rf $(1)/timing && cp -r $(3)/timing $(1)/timing && \
   for corner in SS FF; do \
     cp $(4)/timing_rbd_grad/timing_$$corner.log $(4)/timing_rbd_grad/paths_$$corner.rpt $(1)/flat_timing/ || exit 1; \
+    mkdir -p $(1)/flat_timing/shift && cp $(4)/timing_rbd_grad_shift/timing_$$corner.log \
+      $(4)/timing_rbd_grad_shift/paths_$$corner.rpt $(1)/flat_timing/shift/ || exit 1; \
   done && \
   ABSTRACT_DB=$(2) ABSTRACT_LEF=$(1)/rbd_grad.lef openroad -no_splash -exit flow/common/abstract.tcl
 
 # The delivered top is the one with ECO 1 (rbd_grad/); the released top of
 # 1.0.1 stays beside it (rbd_grad_1.0.1/).
-handoff:
+handoff: tile-views-signoff
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/rnea_tile $(HANDOFF_CHECK_WORK)
 	$(call top_handoff,$(HANDOFF)/rbd_grad,build/rbd_grad_eco1/$(ECO1_LAST).odb,build/signoff/rbd_grad_eco1,build/checks_eco1)
 	cp build/rbd_grad_eco1/scan_chains.txt $(HANDOFF)/rbd_grad/
 	$(call top_handoff,$(HANDOFF)/rbd_grad_1.0.1,build/rbd_grad/$(TOP_LAST).odb,build/signoff/rbd_grad,$(CHECKS_WORK))
 	cp build/rbd_grad/scan_chains.txt $(HANDOFF)/rbd_grad_1.0.1/
-	cp $(TILE_BUILD)/views/rnea_tile.lef $(TILE_BUILD)/views/rnea_tile_SS.lib $(TILE_BUILD)/views/rnea_tile_TT.lib \
-	  $(TILE_BUILD)/views/rnea_tile_FF.lib $(HANDOFF)/rnea_tile/
+	cp $(TILE_SIGNOFF_VIEWS)/rnea_tile.lef $(TILE_SIGNOFF_VIEWS)/rnea_tile_SS.lib $(TILE_SIGNOFF_VIEWS)/rnea_tile_TT.lib \
+	  $(TILE_SIGNOFF_VIEWS)/rnea_tile_FF.lib $(HANDOFF)/rnea_tile/
 	cp build/signoff/rnea_tile/layout/final.v build/signoff/rnea_tile/parasitics/*.spef $(HANDOFF)/rnea_tile/
 	status=0; for corner in SS TT FF; do \
 	  $(PYTHON) scripts/liberty_check.py --corner $$corner --netlist build/signoff/rnea_tile/layout/final.v \
-	    --spef build/signoff/rnea_tile/parasitics/$$corner.spef --liberty $(TILE_BUILD)/views/rnea_tile_$$corner.lib \
-	    --sdc $(TILE_BUILD)/views/rnea_tile_views.sdc --config $(TILE_CONFIG) --flow-home $(FLOW_HOME) \
+	    --spef build/signoff/rnea_tile/parasitics/$$corner.spef --liberty $(TILE_SIGNOFF_VIEWS)/rnea_tile_$$corner.lib \
+	    --sdc $(TILE_SIGNOFF_VIEWS)/rnea_tile_views.sdc --config $(TILE_CONFIG) --flow-home $(FLOW_HOME) \
 	    --work $(HANDOFF_CHECK_WORK) > $(HANDOFF)/rnea_tile/liberty_check_$$corner.txt 2>&1 || status=1; \
 	  cat $(HANDOFF)/rnea_tile/liberty_check_$$corner.txt; \
 	done; echo $$status > $(HANDOFF_CHECK_WORK)/status

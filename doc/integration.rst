@@ -99,6 +99,14 @@ both at 1, which opens every clock gate. ``scan_en`` must not rise while
 ``test_mode`` is 0, and the first run after a shift must begin with a reset
 of both domains.
 
+The tile's delivered Liberty views keep ``scan_en`` live, with ``test_mode``
+at 1, so in ``shift`` the path from the block's ``scan_en`` into each tile
+ends at the tile's pin with a setup and hold check that covers its SE pins
+and clock-gate test enables. The views that laid out the top hold
+``scan_en`` at 0 and carry no such check. The flat timing in ``shift``
+(``flat_timing/shift/`` in the hand-off) reports the same paths through the
+tiles' netlists.
+
 Scan chains
 -----------
 

@@ -7,7 +7,7 @@ name = "rbd_grad_eco1"
 design = "eco/design.json"
 
 [vars]
-tile_views = "build/rnea_tile/views"
+tile_views = "build/rnea_tile/views_signoff"
 tile_stage = "final"
 
 # synth is the patched RTL through the top's synthesis script, before scan;

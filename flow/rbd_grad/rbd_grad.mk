@@ -116,7 +116,7 @@ $(TOP_BUILD)/synth.v $(TOP_BUILD)/synth.odb $(TOP_BUILD)/synth_stat.txt &: $(TOP
 	$(call TOP_ORFS,do-yosys-canonicalize do-yosys do-1_synth)
 	cp $(TOP_RESULTS)/1_synth.odb $(TOP_BUILD)/synth.odb
 	cp $(TOP_BUILD)/orfs/reports/asap7/rbd_grad/base/synth_stat.txt $(TOP_BUILD)/synth_stat.txt
-	cp $(TOP_RESULTS)/1_2_yosys.v $@
+	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_BUILD)/synth.v
 
 # outline, pins, tiles, memories, scan flops and taps
 $(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/floorplan.stamp $(TOP_BUILD)/synth.v
@@ -130,7 +130,7 @@ $(TOP_BUILD)/pdn.odb: $(TOP_BUILD)/pdn.stamp $(TOP_BUILD)/floorplan.odb
 # scan chains are stitched after global placement
 $(TOP_BUILD)/global_place.odb $(TOP_BUILD)/scan_chains.txt &: $(TOP_BUILD)/global_place.stamp $(TOP_BUILD)/pdn.odb
 	$(call TOP_BACKEND_ORFS,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
-	cp $(TOP_RESULTS)/3_3_place_gp.odb $@
+	cp $(TOP_RESULTS)/3_3_place_gp.odb $(TOP_BUILD)/global_place.odb
 
 $(TOP_BUILD)/place.odb: $(TOP_BUILD)/place.stamp $(TOP_BUILD)/global_place.odb
 	$(call TOP_BACKEND_ORFS,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
@@ -173,7 +173,7 @@ $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds &: $(TOP_BUILD)/final.stamp $(TOP_
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/final.gds
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_BUILD)/final_untimed.odb
 	$(call top_timing,$(TOP_BUILD)/final_untimed.odb,final)
-	mv $(TOP_BUILD)/final_untimed.odb $@
+	mv $(TOP_BUILD)/final_untimed.odb $(TOP_BUILD)/final.odb
 
 # Last repair on the routed database, timed with the tile's routed views.
 # A top routed on early tile views (TILE_VIEWS) is repaired here against the
@@ -220,7 +220,7 @@ $(TOP_BUILD)/eco.odb $(TOP_BUILD)/eco.gds &: $(TOP_BUILD)/eco.stamp $(TOP_BUILD)
 	$(call TOP_ECO_ORFS,do-6_report do-gds,FLOW_VARIANT=eco)
 	$(call top_timing,$(TOP_ECO_RESULTS)/6_final.odb,eco,$(ECO_TILE_VIEWS))
 	cp $(TOP_ECO_RESULTS)/6_final.gds $(TOP_BUILD)/eco.gds
-	cp $(TOP_ECO_RESULTS)/6_final.odb $@
+	cp $(TOP_ECO_RESULTS)/6_final.odb $(TOP_BUILD)/eco.odb
 
 # CI: constraints in both modes, then macros and supplies, on the globally
 # placed database. top-check does the same on the legalized one, with every
