@@ -395,6 +395,8 @@ proc eco_legalize {} {
     }
 }
 remove_fillers
+# The fillers are gone, so sites taken from here on destroy none.
+array unset eco_route::spacers
 eco_legalize
 set far 0
 foreach inst $new_cells {
