@@ -4,7 +4,7 @@ rbd_grad,bench_knot_cycles,1920
 rbd_grad,cell_area_um2,4639.31
 rbd_grad,core_area_um2,135454
 rbd_grad,die_area_um2,142312
-rbd_grad,excepted_endpoints,5667
+rbd_grad,excepted_endpoints,5675
 rbd_grad,exceptions,17
 rbd_grad,hold_slack_ns,0.006478
 rbd_grad,max_delays_ns,0.9375
