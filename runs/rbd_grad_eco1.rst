@@ -217,3 +217,52 @@ chains.
 Not done in this session: sign-off of the last repair's and the router
 check's databases as a whole, the own checks on them, ``--record`` of the
 ECO's figures, and the from-empty run of release 1.1.
+
+Second layout: the mends of the release 1.1 build
+-------------------------------------------------
+
+The ECO was laid out again on a new build of the released top, from an
+empty build folder, with these changes to its RTL patch and stage:
+
+* ``horizon_active`` is ``busy`` in the patched RTL, so that a load data
+  beat held by a horizon is taken two edges after the horizon's end. In the
+  released netlist ``horizon_active`` is an inverter
+  (``u_batch_sched/_484_``) of the AND of the idle state and round due; the
+  stage connects the inverter to the idle state and adds no cell. The
+  script checks that structure first and stops otherwise; run a second
+  time on an already changed netlist it stops::
+
+      [ERROR FLW-1011] eco1: horizon_active is not the inverse of idle and round due (u_batch_sched/_484_, u_batch_sched/_376_ on u_batch_sched/_009_ u_batch_sched/_010_)
+
+* Long nets of small new drivers get their BUFx4f before the repair, found
+  by the placed span, so the last-repair stage and its route pass leave the
+  build (``flow/rbd_grad_eco1/eco1_fix.tcl`` stays in the tree and ran at
+  ``861c9b2`` as ``make eco1-fix``).
+* The crossing's 32 new hold flops are split between chains 16 and 17 by
+  bit, and each chain's link buffer sits beside the chain's last new flop
+  and drives the way back.
+* The router check stage reads the ECO stage's database and runs a second
+  round of check and route.
+
+A trial of the stage up to its route on the released top's first routed
+database (``final.odb``, before its last repair) crashed once the fillers
+were gone::
+
+    [INFO FLW-1007] eco1: 585 new cells placed, at most 11.368 um from their aims; no released cell moved
+    Signal 11 received
+     2# odb::dbInst::destroy(odb::dbInst*) in /usr/local/bin/openroad.bin
+
+The link buffer's site had been taken from the filler index made before
+``remove_fillers``, and taking it destroyed a filler that was already gone.
+The index of fillers is now dropped once they are removed. The second trial
+ran to the route and was stopped there::
+
+    [INFO FLW-1009] eco1: chain 16 takes 49 flops after u_status_crossing/hold\[9\]$_DFF_P_
+    [INFO FLW-1009] eco1: chain 17 takes 49 flops after u_cordic/g_iteration\[3\].y_in\[7\]$_DFF_P_
+    [INFO FLW-1009] eco1: chain 18 takes 32 flops after u_status_crossing/status_out\[17\]$_SDFF_PP0_
+    [INFO FLW-1027] eco1: eco1__063_ spans 117.0 um, buffered beside its driver
+    [INFO FLW-1027] eco1: eco1__002_ spans 145.4 um, buffered beside its driver
+    [INFO FLW-1028] eco1: 6 long nets buffered
+    [INFO RSZ-0032] Inserted 5 hold buffers.
+    [INFO FLW-1024] eco1: 599 cells added, 658 nets touched
+

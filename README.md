@@ -21,60 +21,52 @@ the tile.
 
 ## Status
 
-**Released and signed off: release 1.0.1.** Both levels pass with the
-release bars (`SIGNOFF PASS` for `rnea_tile` and `rbd_grad`), and every own
-check passes, in the from-empty run of release 1.0.1 at `3a0eb6a`
-(`runs/release_1.0.1.rst`). At this commit both configurations were run
-again with `--release` on that build and pass: `rnea_tile` 28 checks
-passed (not applicable: frozen, macros, antenna, rebuilt, levels, faults),
-`rbd_grad` 30 passed (not applicable: frozen, antenna, rebuilt, faults),
-the top's now reading its shared settings from
-`signoff/rbd_grad_common.toml`.
+Figures below come from the build of this session, started from an empty
+build folder at commit `861c9b2`, with the released levels' stage inputs
+unchanged since (their stamps hash the inputs' content). Commits since then
+mend the make rules, add the tile's sign-off views and change only ECO 1's
+patch and stages.
+
+**Released and signed off: release 1.0.1.** In the from-empty run of
+release 1.0.1 at `3a0eb6a` (`runs/release_1.0.1.rst`) both levels gave
+`SIGNOFF PASS` with the release bars and every own check passed. In this
+session's build the released layouts came out again with 1.0.1's repair
+lists, and `rnea_tile` gives `SIGNOFF PASS` with `--release` (28 passed;
+not applicable: frozen, macros, antenna, rebuilt, levels, faults) with
+every own tile check passing. The released top, now judged with the tile's
+sign-off views that time `scan_en` into the tiles in shift mode, passed
+every check of its whole `--release` run but `record`: its excepted
+endpoints rose from 5,667 to 5,675, the eight tile pins under the
+asynchronous hold exception on `scan_en`. The figure was recorded, and a
+second whole `--release` run was started at the commit that records it;
+see the end of this section for its verdict.
 
 **Not signed off yet: the top with ECO 1 (`rbd_grad_eco1`, release 1.1).**
 ECO 1 adds the LOAD_WAIT and DRAIN_WAIT registers (`doc/interface.rst`,
-Port wait counters) to the routed top of release 1.0.1. Its RTL and bench
-change is `eco/eco1.patch`, applied to a copy in `build/eco1/`. The ECO
-runs in three stages on the released top's database (`make eco1`, `make
-eco1-fix`, `make eco1-drc`, `runs/rbd_grad_eco1.rst`). The figures below
-come from this session's build at commit `07b3e2d` of the flow.
+Port wait counters) to the routed top of release 1.0.1 and, from this
+session, makes a load data beat held by a horizon be taken two edges after
+the horizon's end (`horizon_active` is `busy`; 1.0.1 holds it until the
+flush round ends, up to 280 cycles later). Its RTL and bench change is
+`eco/eco1.patch`, applied to a copy in `build/eco1/`; the bench's
+`port_waits` run judges every held beat and fails on the patched RTL
+without the mend. The ECO runs in two stages on the released top's
+database (`make eco1`, `make eco1-drc`, `runs/rbd_grad_eco1.rst`). In this
+build the ECO stage placed 598 new cells (no released cell moved), changed
+the load port's gate in place, buffered 6 long nets, split the new flops
+49, 49 and 32 over chains 16 to 18 and routed 663 nets again with 0
+markers. Its router-check stage and the whole sign-off of its result were
+running at this commit; `signoff/pending` keeps the open items of the
+earlier layout (routing, drc, record) until a run judges the new one.
 
-- The whole sign-off on the ECO stage's database (`eco1.odb`) gave
-  `SIGNOFF FAIL`: 27 checks passed, routing, drc, electrical and record
-  failed (not applicable: antenna, rebuilt, faults).
-- The last repair (`eco1_fix.odb`, 6 long nets buffered, 1 hold buffer,
-  31 nets routed again) was run through electrical, slack, clocks, frozen
-  and routing: electrical now passes, slack, clocks and frozen pass, and
-  routing still finds 43 items (35 corner-spacing items between rerouted
-  wires and the wires that the ECO route holds as fixed shapes, which the
-  router does not check, and 8 at one new flop's pin).
-- `make eco1-drc`, which routes both nets of every new item of the
-  router's own check, was started at the end of this session; its
-  database has not been signed off.
-
-The open items are in `signoff/pending`: routing (43 items), drc (29
-corner-to-corner items, from the first run) and record (no figures
-recorded for `rbd_grad_eco1` yet).
-
-What passed on the ECO stage's database: frozen (ports, pins, pin order,
-outline and placement unchanged; 589 cells added, none removed, resized or
-moved; 655 nets rerouted), goals (cells added 589 of 800, nets rerouted 655
-of 2,500, power 140.40 mW of 141.78), equivalence with the patched RTL's
-synthesis, rtl, bench (12 runs), coverage (99.7% lines, 98.8% branches),
-mutants (28 of 30, 18 of 20), gatesim 24 of 24, slack (setup +11.1 ps at
-SS, hold +6.4 ps at FF), clocks (port skew 20.9 ps at SS, clock slew 56.2
-ps at TT), LVS, IR (2.11%), crossings, structure, corners, sdc,
-constrained and exceptions. The own checks on that run's netlist and SPEF
-pass: clock insertion 553.0 ps at SS and block skew 97.3, 79.6 and 75.7 ps
-at SS, TT and FF with the new flops inside, flat timing (setup +14.1 ps at
-SS, hold +4.6 ps at FF, the 24 accumulate loops at least 254.4 ps of setup
-and 9.7 ps of hold), scan shift of all 19 chains (2,458, 2,427 and 277
-flops in chains 16 to 18; a first attempt stopped on a Verilator link
-error and passed when run again), SLVT 10.8% and channels 11.664 um.
-CI (`.ci/run` with an empty HOME on a fresh clone) passed at `c103f91`
-in 906 s, the ECO's bench, coverage and mutants included. Release 1.1,
-its from-empty run and the tag `v1.1` wait for `SIGNOFF PASS` of
-`rbd_grad_eco1`.
+**Shift timing into the tiles.** The tile's Liberty views for the layout
+flow hold `scan_en` at 0, so they have no check on it, and the top's shift
+sign-off did not time `scan_en` into the tiles. The tile now gets a second
+set of views with `scan_en` live (`make tile-views-signoff`), which both
+tops' sign-off reads and the hand-off delivers: the released top's slack
+check passes in shift with the tiles' eight `scan_en` pins as endpoints. The
+own flat timing check now also runs in shift (`make check-flat-top-shift`)
+and reports the paths from `scan_en` through the tiles' pins to their SE
+pins and clock-gate test enables at SS and FF.
 
 Known weaknesses, none of them a failed check of release 1.0.1: the top's
 back end is built on early tile views that keep write_timing_model's one
@@ -87,17 +79,22 @@ are the kit's estimates (`doc/integration.rst`); the tile views' setup and
 hold checks carry no OCV derate, which the top's last repair answers with
 15 ps more hold at the tiles' clock pins and the flat timing check answers
 in full. For ECO 1: the flow's own extraction reads much less slew and
-wire delay than sign-off's on long nets, so the ECO's stages find long
-nets by length; the ECO route holds the other wires as fixed shapes, and
-the router's corner-spacing check misses them; the new flops' scan split
-between chains 16 and 17 is not the intended one (`runs/rbd_grad_eco1.rst`).
+wire delay than sign-off's on long nets, so the ECO stage finds long nets
+by length; the ECO route holds the other wires as fixed shapes, and the
+router's corner-spacing check misses them, which the router-check stage
+answers after the route (`runs/rbd_grad_eco1.rst`). CI (`.ci/run` with an
+empty HOME on a fresh clone) passed at `696dd81` in 2,223 s, on a machine
+busy with the layout runs.
 
 ## Targets and results
 
 The released column is release 1.0.1's run (`runs/release_1.0.1.rst`),
-signed off. The ECO 1 column is the top with ECO 1 in this session's
-build: sign-off of the ECO stage's database and the own checks on it, and
-the last repair's database where named; it is not signed off.
+signed off; this session's build of the released levels gave the same
+figures where its sign-off ran. The ECO 1 column is the earlier ECO layout
+(the build at `07b3e2d`): sign-off of its ECO stage's database and the own
+checks on it, and its last repair's database where named; it is not signed
+off, and the second layout (without the last-repair stage, with the held-beat
+mend) has not been judged yet.
 
 | target | specification | released (1.0.1) | top with ECO 1 | from |
 |---|---|---|---|---|
@@ -188,11 +185,9 @@ and checks beside ECO 1's stages; each part leaves its exit code in
 `SIGNOFF_ARGS` passes options such as `--record` or `--release` to every
 sign-off run, whose job counts are set in the Makefile. Release 1.0.1's
 run of both levels took 4 h 32 min from empty with the sign-offs one after
-another (`runs/release_1.0.1.rst`); a from-empty run with ECO 1 has not
-been made yet, and its stages add about 1 h 10 min on 6 threads after the
-top's last repair (route 40 min, last repair 35 min, check and route of new
-violations about 45 min, from the runs in `runs/rbd_grad_eco1.rst`), then
-ECO 1's sign-off. Stages are stamped by the content of their inputs, with
+another (`runs/release_1.0.1.rst`); ECO 1's two stages add about 1 h 40 min
+on 6 threads after the top's last repair, then ECO 1's sign-off (about 30
+min at 14 jobs). Stages are stamped by the content of their inputs, with
 paths relative to the checkout, so a build folder is reused from any
 checkout of the same content.
 
@@ -200,13 +195,17 @@ The tile is taken as routed (`TILE_LAST=final`); `make tile-eco` and
 `TILE_LAST=eco` remain for a repair. The top is built on early views of the
 tile's global route, and its last repair (`make top-eco`, `TOP_LAST=eco`)
 takes the routed tile's views and routes the whole top again from its
-global routes. ECO 1 then runs on that database: `make eco1` (cells,
-places, scan, repair and route), `make eco1-fix` (last repair from
-extracted parasitics) and `make eco1-drc` (router check around the new
+global routes. ECO 1 then runs on that database: `make eco1` (cells and
+the load port's gate change, places, scan, long-net buffers, repair and
+route) and `make eco1-drc` (two rounds of the router's check around the new
 cells and a route of the nets it names), whose result
-(`build/rbd_grad_eco1/eco1_drc.odb`, `.gds`) is the delivered top. `make
+(`build/rbd_grad_eco1/eco1_drc.odb`, `.gds`) is the delivered top. The
+earlier layout's last-repair stage, `flow/rbd_grad_eco1/eco1_fix.tcl`, is
+no longer built; it runs at commit `861c9b2` (`make eco1-fix` there). `make
+tile-views-signoff` writes the tile's views with `scan_en` live, which both
+tops' sign-off reads and the hand-off delivers. `make
 handoff` collects the hand-off views (GDS, LEF, Liberty, netlists, SPEF,
-SDC, timing reports, flat timing and the Liberty check) in
+SDC, timing reports, flat timing in both modes and the Liberty check) in
 `build/handoff/`: the top with ECO 1 in `rbd_grad/`, the released top of
 1.0.1 in `rbd_grad_1.0.1/`. It fails if the Liberty check fails at any
 corner.
