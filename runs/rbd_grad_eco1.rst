@@ -201,7 +201,7 @@ setup at SS                                +14.8 ps          +11.1 ps          +
 hold at FF                                 +6.5 ps           +6.4 ps           +6.6 ps
 clock insertion at SS (own check)          551.6 ps          553.0 ps          not run
 block skew SS, TT, FF (own check)          96.1, 78.5, 74.6  97.3, 79.6, 75.7  not run
-new flops' arrival at SS (own check)                         inside 455.6 to 553.0 ps
+new flops' arrival at SS (own check)       (none)            455.6 to 553.0    not run
 port skew at SS                            23.0 ps           20.9 ps           20.9 ps
 slew, worst                                307.6 ps          436.5 ps          passes
 power on the workload                      140.384 mW        140.404 mW        not run
