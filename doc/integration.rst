@@ -47,7 +47,7 @@ For an SoC moving from 1.0.1, the differences are:
   flush round ends, up to 280 cycles after the horizon's end, and since a
   header is taken only after the last beat of the load before it, a held
   beat there also holds every later header.
-* Scan chains 16 and 17 gain 65 and 33 flops and chain 18 gains 32 (the
+* Scan chains 16 and 17 gain 49 flops each and chain 18 gains 32 (the
   chain list is in the hand-off), so a full load still takes the tiles'
   2,934 shift cycles.
 * Power on the workload rises from 140.38 to 140.40 mW, and setup slack at
@@ -126,7 +126,7 @@ chain      flops                                            clock
 The chain lists, one flop a line, are written by the flow for each level.
 Each tile chain holds 2,934 flops, chains 16 and 17 hold 2,393 and 2,394, and
 chain 18 holds 245, so a full load takes 2,934 shift cycles. With ECO 1
-(release 1.1) chains 16 and 17 hold 2,458 and 2,427 and chain 18 holds 277;
+(release 1.1) chains 16 and 17 hold 2,442 and 2,443 and chain 18 holds 277;
 ``build/handoff/rbd_grad/scan_chains.txt`` lists them.
 
 Interfaces and budgets
