@@ -160,9 +160,8 @@ $(ECO1_STAGE_BUILD)/eco1_drc.odb $(ECO1_STAGE_BUILD)/eco1_drc.gds &: $(ECO1_STAG
   $(ECO1_STAGE_BUILD)/eco1.odb $(TOP_BUILD)/eco.odb
 	mkdir -p $(ECO1_DRC_RESULTS)
 	$(call eco1_drc,areas,$(ECO1_STAGE_BUILD)/eco1.odb,areas,ECO1_CELLS=$(CURDIR)/$(ECO1_REPORTS)/new_cells.txt)
-	$(call eco1_drc,check,$(TOP_BUILD)/eco.odb,check_before,ECO1_DRC_OUT=$(CURDIR)/$(ECO1_DRC_RESULTS)/before.txt) & before=$$!; \
-	  $(call eco1_drc,check,$(ECO1_STAGE_BUILD)/eco1.odb,check_1,ECO1_DRC_OUT=$(CURDIR)/$(ECO1_DRC_RESULTS)/check_1.txt) && \
-	  wait $$before
+	$(call eco1_drc,check,$(TOP_BUILD)/eco.odb,check_before,ECO1_DRC_OUT=$(CURDIR)/$(ECO1_DRC_RESULTS)/before.txt)
+	$(call eco1_drc,check,$(ECO1_STAGE_BUILD)/eco1.odb,check_1,ECO1_DRC_OUT=$(CURDIR)/$(ECO1_DRC_RESULTS)/check_1.txt)
 	$(call eco1_drc,route,$(ECO1_STAGE_BUILD)/eco1.odb,route_1,ECO1_DRC_BEFORE=$(CURDIR)/$(ECO1_DRC_RESULTS)/before.txt \
 	  ECO1_DRC_NOW=$(CURDIR)/$(ECO1_DRC_RESULTS)/check_1.txt ECO1_DRC_OUT=$(CURDIR)/$(ECO1_DRC_RESULTS)/route_1.odb)
 	$(call eco1_drc,check,$(ECO1_DRC_RESULTS)/route_1.odb,check_2,ECO1_DRC_OUT=$(CURDIR)/$(ECO1_DRC_RESULTS)/check_2.txt)
