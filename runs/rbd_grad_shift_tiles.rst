@@ -42,7 +42,9 @@ are endpoints. On the routed released top, sign-off's ``slack`` check
 passes in both modes with the new views (39 of 39 items). Its exception
 figure rose from 5,667 to 5,675 excepted endpoints: the eight tile pins
 fall under the hold exception on ``scan_en`` between the asynchronous
-clocks, which was recorded in ``runs/signoff.csv``.
+clocks. That failed the record check of the first ``--release`` run alone;
+the figure was recorded in ``runs/signoff.csv`` and the second whole run
+gave ``SIGNOFF PASS rbd_grad: 30 passed``.
 
 The own flat timing check now runs in ``shift`` too (``make
 check-flat-top-shift``) and judges the paths from ``scan_en`` through the

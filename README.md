@@ -25,21 +25,24 @@ Figures below come from the build of this session, started from an empty
 build folder at commit `861c9b2`, with the released levels' stage inputs
 unchanged since (their stamps hash the inputs' content). Commits since then
 mend the make rules, add the tile's sign-off views and change only ECO 1's
-patch and stages.
+patch and stages. The tile's final stage ran twice in this build: the first
+time its rule moved the database onto `final.gds` (a grouped rule's `$@`),
+and the mended rule wrote it again from the same route.
 
 **Released and signed off: release 1.0.1.** In the from-empty run of
 release 1.0.1 at `3a0eb6a` (`runs/release_1.0.1.rst`) both levels gave
 `SIGNOFF PASS` with the release bars and every own check passed. In this
 session's build the released layouts came out again with 1.0.1's repair
-lists, and `rnea_tile` gives `SIGNOFF PASS` with `--release` (28 passed;
-not applicable: frozen, macros, antenna, rebuilt, levels, faults) with
-every own tile check passing. The released top, now judged with the tile's
-sign-off views that time `scan_en` into the tiles in shift mode, passed
-every check of its whole `--release` run but `record`: its excepted
-endpoints rose from 5,667 to 5,675, the eight tile pins under the
-asynchronous hold exception on `scan_en`. The figure was recorded, and a
-second whole `--release` run was started at the commit that records it;
-see the end of this section for its verdict.
+lists. Both levels give `SIGNOFF PASS` with `--release` again:
+`rnea_tile` 28 checks passed (not applicable: frozen, macros, antenna,
+rebuilt, levels, faults) and `rbd_grad` 30 passed (not applicable: frozen,
+antenna, rebuilt, faults), the top now judged with the tile's sign-off
+views, which time `scan_en` into the tiles in shift mode. Its first run
+passed every check but `record`, since the eight tile pins raised the
+excepted endpoints from 5,667 to 5,675 under the asynchronous hold
+exception on `scan_en`; the figure was recorded and the second run passed.
+Every own check passes on both levels, the new flat timing in shift
+included.
 
 **Not signed off yet: the top with ECO 1 (`rbd_grad_eco1`, release 1.1).**
 ECO 1 adds the LOAD_WAIT and DRAIN_WAIT registers (`doc/interface.rst`,
