@@ -266,3 +266,50 @@ ran to the route and was stopped there::
     [INFO RSZ-0032] Inserted 5 hold buffers.
     [INFO FLW-1024] eco1: 599 cells added, 658 nets touched
 
+
+The ECO stage on the released top of this build (``make eco1``, 6
+threads, 20:21 to 21:14 UTC)::
+
+    [INFO FLW-1012] eco1: u_batch_sched/_484_ drives horizon_active from u_batch_sched/_138_, u_batch_sched/_483_ has no load
+    [INFO FLW-1007] eco1: 585 new cells placed, at most 11.368 um from their aims; no released cell moved
+    [INFO FLW-1009] eco1: chain 16 takes 49 flops after u_load_port/loads_done\[0\]$_SDFFE_PP0N_
+    [INFO FLW-1009] eco1: chain 17 takes 49 flops after u_cordic/g_iteration\[3\].y_in\[7\]$_DFF_P_
+    [INFO FLW-1009] eco1: chain 18 takes 32 flops after u_status_crossing/status_out\[17\]$_SDFF_PP0_
+    [INFO FLW-1028] eco1: 6 long nets buffered
+    [INFO RSZ-0032] Inserted 4 hold buffers.
+    [INFO FLW-1024] eco1: 598 cells added, 658 nets touched
+    [INFO FLW-0975] eco route: pass 1 took 1796 s and left 0 markers
+    [INFO FLW-0977] eco route: wires of 663 nets removed, 661 nets routed differently from the start, 1807 s
+
+The router-check stage
+~~~~~~~~~~~~~~~~~~~~~~
+
+The stage's first start ran its two checks side by side while the released
+top's sign-off ran; the machine ran out of memory and the kernel killed one
+session (``Out of memory: Killed process ... (openroad.bin)``,
+13.5 GB resident). The checks now run one after the other. The second
+start:
+
+======================  ========================  ==============================
+step                    found                     then
+======================  ========================  ==============================
+check, released top     33 items in 13 areas      (the reference)
+check, ECO stage        76 items, 43 new: corner  71 nets routed again, 0
+                        spacing (33 on M3, 2 on   markers, 62 differently from
+                        M4, 1 on M2), 4 EOL       before (2,546 s)
+                        keep-out and 3 spacing
+                        on M2
+check after round 1     62 items, 29 new          round 2 stopped for time
+======================  ========================  ==============================
+
+Each round routes both nets of every new item again with the rest held, so
+it removes the items it targets but the new wires meet other held wires'
+corners: 43 new items went to 29. The method converges slowly, since the
+router does not check corner spacing against the held shapes at all. Round
+2 was stopped 5 minutes into its route at the end of the session, and the
+first round's database was finished by the stage's own report and GDS steps
+(``6_1_fill.odb`` = ``route_1.odb``) and judged as ``eco1_drc.odb``. A
+stage that reaches no new item needs the corner check inside the route:
+either the nets near the new wires kept as ordinary routing, which the
+router checks, with their wires kept unless a violation moves them, or a
+last round that routes every net of the remaining items' neighbourhood.
