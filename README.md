@@ -10,11 +10,12 @@ on ASAP7 for 1.0667 GHz (937.5 ps).
 
 ![rbd_grad with ECO 1, routed with the tiles merged; the cells that ECO 1 added in yellow](runs/rbd_grad_eco1_layout.png)
 
-The picture is the routed top with ECO 1 (the port wait counters), drawn
-from the ECO stage's GDS (`make eco1`, `runs/rbd_grad_eco1.rst`), with the
-585 cells that ECO 1 placed in yellow, grown to 1.5 um a side so that they
-show: two flags at the load and drain ports on the west edge, the rest in
-the spine beside the status crossing and the ring node.
+The picture is the routed top with ECO 1 (the port wait counters and the
+held-beat mend), drawn from the second layout's GDS after the first round of
+its router-check stage (`make eco1-image`, `runs/rbd_grad_eco1.rst`), with
+the 598 cells that ECO 1 placed in yellow, grown to 1.5 um a side so that
+they show: two flags at the load and drain ports on the west edge, the rest
+in the spine beside the status crossing and the ring node.
 `runs/rbd_grad_eco1_inset.png` shows that part of the spine as drawn,
 `runs/rbd_grad_layout.png` the released top and `runs/rnea_tile_layout.png`
 the tile.
@@ -55,11 +56,23 @@ flush round ends, up to 280 cycles later). Its RTL and bench change is
 without the mend. The ECO runs in two stages on the released top's
 database (`make eco1`, `make eco1-drc`, `runs/rbd_grad_eco1.rst`). In this
 build the ECO stage placed 598 new cells (no released cell moved), changed
-the load port's gate in place, buffered 6 long nets, split the new flops
-49, 49 and 32 over chains 16 to 18 and routed 663 nets again with 0
-markers. Its router-check stage and the whole sign-off of its result were
-running at this commit; `signoff/pending` keeps the open items of the
-earlier layout (routing, drc, record) until a run judges the new one.
+the load port's gate in place, buffered 6 long nets before the repair,
+split the new flops 49, 49 and 32 over chains 16 to 18 and routed 663 nets
+again with 0 markers. The router-check stage's first round routed again
+the 71 nets of 43 new corner-spacing and end-of-line items, which left 29
+new items; its second round was stopped for time, and the first round's
+database was finished by the stage's report and GDS steps and judged.
+
+Its whole sign-off (without `--release`) passed every check but routing
+and those still running when this was written: frozen, goals' inputs,
+equivalence with the patched RTL's synthesis, rtl, bench (12 runs, the
+held-beat check in `port_waits`), coverage, mutants (survivors 5, 12, 106
+and 108), gatesim 24 of 24, slack in both modes (the tiles' `scan_en`
+pins included), electrical (the pre-route buffers answer the earlier
+layout's 9 slew items), clocks, LVS and IR all pass. Routing finds 23
+corner-spacing items (6 on M2, 16 on M3, 1 on M4) between ECO wires and
+the wires the ECO route held, against 38 and 43 in the earlier layout.
+`signoff/pending` lists the open items.
 
 **Shift timing into the tiles.** The tile's Liberty views for the layout
 flow hold `scan_en` at 0, so they have no check on it, and the top's shift
