@@ -324,6 +324,24 @@ from back end 1 on).
      - 0 router markers; sign-off 43 routing items
      - n/a
 
+   * - rbd_grad with ECO 1, second layout: ECO stage (`rbd_grad_eco1.rst`_)
+     - route of 663 nets
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0 router markers; router check 43 new items
+     - n/a
+
+   * - rbd_grad with ECO 1, second layout: router check round 1 (`rbd_grad_eco1.rst`_)
+     - route of 71 nets, whole sign-off (open: routing)
+     - 10.5
+     - 0
+     - 0.4
+     - 0
+     - 0 router markers; router check 29 new items; sign-off 23 routing items
+     - n/a
+
 .. _trial_placement.rst: trial_placement.rst
 .. _rnea_tile_backend_1.rst: rnea_tile_backend_1.rst
 .. _rbd_grad_backend_1.rst: rbd_grad_backend_1.rst
@@ -343,7 +361,8 @@ tile-image`` from the GDS of the routed tile of back end 5 (stage final);
 ``rbd_grad_layout.png`` shows the routed top of back end 5 after its last
 repair (stage eco) with its tiles merged. ``rbd_grad_eco1_layout.png`` and
 ``rbd_grad_eco1_inset.png`` are drawn by ``flow/rbd_grad_eco1/image.py`` from
-the ECO stage's GDS (``build/rbd_grad_eco1/eco1.gds``) with the cells of its
-``new_cells.txt`` marked. ``signoff.csv`` holds the main figures of each level's last whole
+the second ECO layout's GDS after the first round of its router check
+(``build/rbd_grad_eco1/eco1_drc.gds``) with the cells of its ``new_cells.txt``
+marked. ``signoff.csv`` holds the main figures of each level's last whole
 sign-off run, written by ``signoff run --record`` (the tile's back end 5,
 the top's back end 5), which later runs compare against.

@@ -313,3 +313,43 @@ stage that reaches no new item needs the corner check inside the route:
 either the nets near the new wires kept as ordinary routing, which the
 router checks, with their wires kept unless a violation moves them, or a
 last round that routes every net of the remaining items' neighbourhood.
+
+Sign-off of the second layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A whole run without ``--release`` (``-j 14``) on the first round's
+database. Every check that had ended when this was written passes but
+routing::
+
+    PASS  electrical   13 of 13 items passed, 91 s
+    PASS  slack        39 of 39 items passed, 94 s
+    PASS  equiv        6 of 6 items passed, 109 s
+    PASS  bench        16 of 16 items passed, 127 s
+    PASS  frozen       5 of 5 items passed, 135 s
+    PASS  gatesim      24 of 24 items passed, 495 s
+    PASS  lvs          7 of 7 items passed, 641 s
+    OPEN  routing      5 of 8 items passed, 860 s
+            fail rules/Corner_Spacing/M2: 6 in .../routing/violations.txt: eco1__030_ and eco1_u_port_wait/u_drain_counter/u_count_gate/_0_ at 111.666 97.335 um, ...
+            fail rules/Corner_Spacing/M3: 16 in .../routing/violations.txt: clknet_1_1__leaf_u_status_crossing/hold_clk and net4562 at 112.707 99.839 um, ...
+            fail rules/Corner_Spacing/M4: 1 in .../routing/violations.txt: eco1__164_ and eco1__166_ at 113.914 95.748 um
+    PASS  mutants      2 of 2 items passed, 1061 s
+
+==========================================  ================  ================  ================
+figure                                      released top      earlier layout    second layout
+==========================================  ================  ================  ================
+cells added (sign-off ``frozen``)           (start)           589 (596)         598
+sign-off routing items                      0                 38 (43)           23
+signal slew over 320 ps at SS               0                 9 (0)             0
+setup at SS, worst                          +14.8 ps          +11.1 ps          +10.5 ps
+hold at FF, worst                           +6.5 ps           +6.4 ps           +0.4 ps
+==========================================  ================  ================  ================
+
+The earlier layout's figures are its ECO stage's, with its last repair's in
+parentheses. The worst hold of the second layout is the scan path from
+``u_load_port/loads_done[0]`` into the first new flop of chain 16
+(``u_status_crossing/hold[25]``): it passes, with little margin, since the
+flow's estimates put it above the repair's margin and sign-off's extraction
+does not. The routing items are all corner spacing, between wires that the
+ECO's rounds routed and wires they held, or between two wires routed in
+different rounds, in the spine from x 41 to 128 um and y 88 to 140 um.
+

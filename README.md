@@ -70,8 +70,10 @@ held-beat check in `port_waits`), coverage, mutants (survivors 5, 12, 106
 and 108), gatesim 24 of 24, slack in both modes (the tiles' `scan_en`
 pins included), electrical (the pre-route buffers answer the earlier
 layout's 9 slew items), clocks, LVS and IR all pass. Routing finds 23
-corner-spacing items (6 on M2, 16 on M3, 1 on M4) between ECO wires and
-the wires the ECO route held, against 38 and 43 in the earlier layout.
+corner-spacing items (6 on M2, 16 on M3, 1 on M4) between wires that the
+ECO's rounds routed and wires they held, against 38 and 43 in the earlier
+layout. The worst hold is +0.4 ps at FF (a scan link into chain 16), setup
++10.5 ps at SS.
 `signoff/pending` lists the open items.
 
 **Shift timing into the tiles.** The tile's Liberty views for the layout
