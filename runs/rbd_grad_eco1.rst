@@ -317,9 +317,13 @@ last round that routes every net of the remaining items' neighbourhood.
 Sign-off of the second layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A whole run without ``--release`` (``-j 14``) on the first round's
-database. Every check that had ended when this was written passes but
-routing::
+A whole run without ``--release`` (``-j 14``, 22:25 to 22:51 UTC) on the
+first round's database gave ``SIGNOFF OPEN rbd_grad_eco1 (not signed off):
+28 passed; open: routing, drc, record``. Frozen counts 598 cells added,
+none removed, resized or moved, and 691 nets rerouted; goals pass (power
+140.40 mW). The DRC deck found 4 M2.S.6 and 16 M3.S.6 corner-to-corner
+items, the routing check's corner items. The own checks were not run on
+this layout in the session::
 
     PASS  electrical   13 of 13 items passed, 91 s
     PASS  slack        39 of 39 items passed, 94 s
@@ -333,12 +337,17 @@ routing::
             fail rules/Corner_Spacing/M3: 16 in .../routing/violations.txt: clknet_1_1__leaf_u_status_crossing/hold_clk and net4562 at 112.707 99.839 um, ...
             fail rules/Corner_Spacing/M4: 1 in .../routing/violations.txt: eco1__164_ and eco1__166_ at 113.914 95.748 um
     PASS  mutants      2 of 2 items passed, 1061 s
+    OPEN  drc          3 of 5 items passed, 1555 s
+            fail rule/M2.S.6: 4 of 'Min. corner-to-corner spacing between two M2 : 20nm' at (55.47, 139.49) in rbd_grad, ...
+            fail rule/M3.S.6: 16 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (116.38, 99.48) in rbd_grad, ...
 
 ==========================================  ================  ================  ================
 figure                                      released top      earlier layout    second layout
 ==========================================  ================  ================  ================
 cells added (sign-off ``frozen``)           (start)           589 (596)         598
 sign-off routing items                      0                 38 (43)           23
+sign-off DRC items                          0                 29 (not run)      20
+nets rerouted (sign-off ``frozen``)         (start)           655 (670)         691
 signal slew over 320 ps at SS               0                 9 (0)             0
 setup at SS, worst                          +14.8 ps          +11.1 ps          +10.5 ps
 hold at FF, worst                           +6.5 ps           +6.4 ps           +0.4 ps

@@ -63,18 +63,21 @@ the 71 nets of 43 new corner-spacing and end-of-line items, which left 29
 new items; its second round was stopped for time, and the first round's
 database was finished by the stage's report and GDS steps and judged.
 
-Its whole sign-off (without `--release`) passed every check but routing
-and those still running when this was written: frozen, goals' inputs,
-equivalence with the patched RTL's synthesis, rtl, bench (12 runs, the
-held-beat check in `port_waits`), coverage, mutants (survivors 5, 12, 106
-and 108), gatesim 24 of 24, slack in both modes (the tiles' `scan_en`
-pins included), electrical (the pre-route buffers answer the earlier
-layout's 9 slew items), clocks, LVS and IR all pass. Routing finds 23
-corner-spacing items (6 on M2, 16 on M3, 1 on M4) between wires that the
-ECO's rounds routed and wires they held, against 38 and 43 in the earlier
-layout. The worst hold is +0.4 ps at FF (a scan link into chain 16), setup
-+10.5 ps at SS.
-`signoff/pending` lists the open items.
+Its whole sign-off (without `--release`) gave `SIGNOFF OPEN
+rbd_grad_eco1: 28 passed; open: routing, drc, record`. Frozen (598 cells
+added, none removed, resized or moved, 691 nets rerouted), goals (power
+140.40 mW of 141.78), equivalence with the patched RTL's synthesis, rtl,
+bench (12 runs, the held-beat check in `port_waits`), coverage, mutants
+(survivors 5, 12, 106 and 108), gatesim 24 of 24, slack in both modes
+(setup +10.5 ps at SS, hold +0.4 ps at FF on a scan link into chain 16;
+the tiles' `scan_en` pins included), electrical (the pre-route buffers
+answer the earlier layout's 9 slew items), clocks, LVS and IR pass. Open:
+routing finds 23 corner-spacing items (6 on M2, 16 on M3, 1 on M4) between
+wires that the ECO's rounds routed and wires they held, against 38 and 43
+in the earlier layout, and the DRC deck the same kind, 4 M2.S.6 and 16
+M3.S.6 items (29 before); record has no figures until a passing run.
+`signoff/pending` lists them. The own checks on this layout were not run
+in this session.
 
 **Shift timing into the tiles.** The tile's Liberty views for the layout
 flow hold `scan_en` at 0, so they have no check on it, and the top's shift
