@@ -111,11 +111,10 @@ busy with the layout runs.
 
 The released column is release 1.0.1's run (`runs/release_1.0.1.rst`),
 signed off; this session's build of the released levels gave the same
-figures where its sign-off ran. The ECO 1 column is the earlier ECO layout
-(the build at `07b3e2d`): sign-off of its ECO stage's database and the own
-checks on it, and its last repair's database where named; it is not signed
-off, and the second layout (without the last-repair stage, with the held-beat
-mend) has not been judged yet.
+figures where its sign-off ran. The ECO 1 column is the second ECO layout
+of this session's build (the router check's first round), from its whole
+sign-off run, which is `SIGNOFF OPEN` (routing, drc, record); the earlier
+layout's figures are in `runs/rbd_grad_eco1.rst`.
 
 | target | specification | released (1.0.1) | top with ECO 1 | from |
 |---|---|---|---|---|
@@ -123,22 +122,22 @@ mend) has not been judged yet.
 | 32-knot horizon | at most 63,360 cycles | 61,758 | 61,758 | top bench `workload` |
 | results | bit-exact to the model | tile 8 and top 15 runs on RTL; 10 and 22 gate-level runs | 16 runs on RTL, 24 gate-level runs | signoff `bench`, `gatesim` |
 | recursion bound | at most 7 cycles | 6 on 29 marked loads, 7 on one; 7 at most over 288 loads | tile unchanged | RTL assertion, `make recursion-report` |
-| setup at SS, 5% OCV, 28 ps | slack at least 0 | tile +28.2 ps; top +14.8 ps | +11.1 ps; last repair +10.0 ps | signoff `slack` |
-| hold at SS and FF | slack at least 0 | tile +8.0 ps at FF; top +6.5 ps at FF | +6.4 ps at FF; last repair +6.6 ps |  signoff `slack` |
-| port skew | at most 46.9 ps | tile 18.5 ps; top 23.0 ps | 20.9 ps | signoff `clocks` |
+| setup at SS, 5% OCV, 28 ps | slack at least 0 | tile +28.2 ps; top +14.8 ps | +10.5 ps | signoff `slack` |
+| hold at SS and FF | slack at least 0 | tile +8.0 ps at FF; top +6.5 ps at FF | +0.4 ps at FF |  signoff `slack` |
+| port skew | at most 46.9 ps | tile 18.5 ps; top 23.0 ps | 20.7 ps | signoff `clocks` |
 | clock slew | at most 60 ps at TT | tile 51.2 ps; top 56.2 ps | 56.2 ps | signoff `clocks` |
-| signal slew | at most 320 ps | tile 234.4 ps; top 307.6 ps | 436.5 ps (9 pins over); last repair passes | signoff `electrical` |
-| clock insertion | at most 595 ps | 551.6 ps at SS | 553.0 ps at SS | own check `check-clock-top` |
-| clock skew, block and tile | at most 100 ps and 80 ps | block 96.1 ps at SS, 78.5 TT, 74.6 FF; tile 35.2 ps | block 97.3, 79.6, 75.7 ps; tile 35.2 ps | own checks `check-clock-top`, `check-clock-tile` |
-| flat timing, 24 accumulate loops | slack at least 0 at SS and FF | loops setup 254.4, hold 9.7 ps; design +19.4 ps, hold +5.4 ps | loops 254.4 and 9.7 ps; design +14.1 ps, hold +4.6 ps | own check `check-flat-top` |
-| scan shift | every chain | 19 chains pass | 19 chains pass | own check `check-scan-top` |
-| channels between tiles | at most 12 um | 11.664 um | 11.664 um | own check `check-channels` |
+| signal slew | at most 320 ps | tile 234.4 ps; top 307.6 ps | 309.9 ps | signoff `electrical` |
+| clock insertion | at most 595 ps | 551.6 ps at SS | own check not run | own check `check-clock-top` |
+| clock skew, block and tile | at most 100 ps and 80 ps | block 96.1 ps at SS, 78.5 TT, 74.6 FF; tile 35.2 ps | own check not run; tile 35.2 ps | own checks `check-clock-top`, `check-clock-tile` |
+| flat timing, 24 accumulate loops | slack at least 0 at SS and FF | loops setup 254.4, hold 9.7 ps; design +19.4 ps, hold +5.4 ps | own check not run | own check `check-flat-top` |
+| scan shift | every chain | 19 chains pass | own check not run | own check `check-scan-top` |
+| channels between tiles | at most 12 um | 11.664 um | 11.664 um (placement unchanged) | own check `check-channels` |
 | coverage | tile and top bars | tile 99.0%, 97.5%; top 99.7%, 98.7% | 99.7%, 98.8% | signoff `coverage` |
 | mutants | at least 26 of 30 | tile 27, top 28 | 28 | signoff `mutants` |
-| SLVT share | at most 35% a level | tile 1.1%, top 10.4% | 10.8% | own check `check-vt-top` |
-| IR drop | 2.5% top, 0.5% tile | top VDD 1.73%, VSS 2.11%; tile 0.26%, 0.25% | 2.11% | signoff `ir` |
-| DRC, LVS | clean | both levels pass both | LVS passes; DRC 29 corner-to-corner items, routing 38 (43 after the last repair) | signoff `drc`, `lvs`, `routing` |
-| ECO: cells added, nets rerouted | at most 800 and 2,500 | | 589 and 655; last repair 596 and 670 | signoff `frozen`, `goals` |
+| SLVT share | at most 35% a level | tile 1.1%, top 10.4% | own check not run | own check `check-vt-top` |
+| IR drop | 2.5% top, 0.5% tile | top VDD 1.73%, VSS 2.11%; tile 0.26%, 0.25% | VDD 1.73%, VSS 2.11% | signoff `ir` |
+| DRC, LVS | clean | both levels pass both | LVS passes; DRC 20 corner-to-corner items, routing 23 | signoff `drc`, `lvs`, `routing` |
+| ECO: cells added, nets rerouted | at most 800 and 2,500 | | 598 and 691 | signoff `frozen`, `goals` |
 | ECO: released cells moved or removed | none | | none | signoff `frozen` |
 | power on the workload | at most 141.78 mW (ECO) | 140.38 mW | 140.40 mW | signoff `power` |
 
