@@ -76,8 +76,11 @@ routing finds 23 corner-spacing items (6 on M2, 16 on M3, 1 on M4) between
 wires that the ECO's rounds routed and wires they held, against 38 and 43
 in the earlier layout, and the DRC deck the same kind, 4 M2.S.6 and 16
 M3.S.6 items (29 before); record has no figures until a passing run.
-`signoff/pending` lists them. The own checks on this layout were not run
-in this session.
+`signoff/pending` lists them. The own checks on this layout pass: clock
+insertion 553.2 ps and block skew 97.5, 79.8 and 75.8 ps at SS, TT and
+FF, flat timing in both modes (setup +14.1 ps, hold +0.4 ps at FF; hold
+into the tiles' SE pins +160.6 ps at FF), SLVT 10.8%, channels 11.664 um;
+the scan shift check is listed below the table.
 
 **Shift timing into the tiles.** The tile's Liberty views for the layout
 flow hold `scan_en` at 0, so they have no check on it, and the top's shift
@@ -127,14 +130,14 @@ layout's figures are in `runs/rbd_grad_eco1.rst`.
 | port skew | at most 46.9 ps | tile 18.5 ps; top 23.0 ps | 20.7 ps | signoff `clocks` |
 | clock slew | at most 60 ps at TT | tile 51.2 ps; top 56.2 ps | 56.2 ps | signoff `clocks` |
 | signal slew | at most 320 ps | tile 234.4 ps; top 307.6 ps | 309.9 ps | signoff `electrical` |
-| clock insertion | at most 595 ps | 551.6 ps at SS | own check not run | own check `check-clock-top` |
-| clock skew, block and tile | at most 100 ps and 80 ps | block 96.1 ps at SS, 78.5 TT, 74.6 FF; tile 35.2 ps | own check not run; tile 35.2 ps | own checks `check-clock-top`, `check-clock-tile` |
-| flat timing, 24 accumulate loops | slack at least 0 at SS and FF | loops setup 254.4, hold 9.7 ps; design +19.4 ps, hold +5.4 ps | own check not run | own check `check-flat-top` |
-| scan shift | every chain | 19 chains pass | own check not run | own check `check-scan-top` |
+| clock insertion | at most 595 ps | 551.6 ps at SS | 553.2 ps at SS | own check `check-clock-top` |
+| clock skew, block and tile | at most 100 ps and 80 ps | block 96.1 ps at SS, 78.5 TT, 74.6 FF; tile 35.2 ps | block 97.5, 79.8, 75.8 ps; tile 35.2 ps | own checks `check-clock-top`, `check-clock-tile` |
+| flat timing, 24 accumulate loops | slack at least 0 at SS and FF | loops setup 254.4, hold 9.7 ps; design +19.4 ps, hold +5.4 ps | loops 254.4 and 9.7 ps; design +14.1 ps, hold +0.4 ps; shift into the tiles: hold +275.0 ps at SS, +160.6 ps at FF | own check `check-flat-top` |
+| scan shift | every chain | 19 chains pass | see Status | own check `check-scan-top` |
 | channels between tiles | at most 12 um | 11.664 um | 11.664 um (placement unchanged) | own check `check-channels` |
 | coverage | tile and top bars | tile 99.0%, 97.5%; top 99.7%, 98.7% | 99.7%, 98.8% | signoff `coverage` |
 | mutants | at least 26 of 30 | tile 27, top 28 | 28 | signoff `mutants` |
-| SLVT share | at most 35% a level | tile 1.1%, top 10.4% | own check not run | own check `check-vt-top` |
+| SLVT share | at most 35% a level | tile 1.1%, top 10.4% | 10.8% | own check `check-vt-top` |
 | IR drop | 2.5% top, 0.5% tile | top VDD 1.73%, VSS 2.11%; tile 0.26%, 0.25% | VDD 1.73%, VSS 2.11% | signoff `ir` |
 | DRC, LVS | clean | both levels pass both | LVS passes; DRC 20 corner-to-corner items, routing 23 | signoff `drc`, `lvs`, `routing` |
 | ECO: cells added, nets rerouted | at most 800 and 2,500 | | 598 and 691 | signoff `frozen`, `goals` |
