@@ -327,7 +327,8 @@ and SPEF pass: clock insertion 553.2 ps at SS, block skew 97.5, 79.8 and
 75.8 ps, flat timing (setup +14.1 ps at SS, hold +0.4 ps at FF, the 24
 accumulate loops at least 254.4 ps of setup and 9.7 ps of hold; in shift,
 hold through the tiles' ``scan_en`` pins +275.0 ps at SS and +160.6 ps at
-FF), SLVT 10.8% and channels 11.664 um. The sign-off lines::
+FF), SLVT 10.8%, channels 11.664 um and scan shift through all 19
+chains. The sign-off lines::
 
     PASS  electrical   13 of 13 items passed, 91 s
     PASS  slack        39 of 39 items passed, 94 s

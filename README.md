@@ -79,8 +79,8 @@ M3.S.6 items (29 before); record has no figures until a passing run.
 `signoff/pending` lists them. The own checks on this layout pass: clock
 insertion 553.2 ps and block skew 97.5, 79.8 and 75.8 ps at SS, TT and
 FF, flat timing in both modes (setup +14.1 ps, hold +0.4 ps at FF; hold
-into the tiles' SE pins +160.6 ps at FF), SLVT 10.8%, channels 11.664 um;
-the scan shift check is listed below the table.
+into the tiles' SE pins +160.6 ps at FF), SLVT 10.8%, channels 11.664 um, and scan shift through all 19
+chains (2,442, 2,443 and 277 flops in chains 16 to 18).
 
 **Shift timing into the tiles.** The tile's Liberty views for the layout
 flow hold `scan_en` at 0, so they have no check on it, and the top's shift
@@ -133,7 +133,7 @@ layout's figures are in `runs/rbd_grad_eco1.rst`.
 | clock insertion | at most 595 ps | 551.6 ps at SS | 553.2 ps at SS | own check `check-clock-top` |
 | clock skew, block and tile | at most 100 ps and 80 ps | block 96.1 ps at SS, 78.5 TT, 74.6 FF; tile 35.2 ps | block 97.5, 79.8, 75.8 ps; tile 35.2 ps | own checks `check-clock-top`, `check-clock-tile` |
 | flat timing, 24 accumulate loops | slack at least 0 at SS and FF | loops setup 254.4, hold 9.7 ps; design +19.4 ps, hold +5.4 ps | loops 254.4 and 9.7 ps; design +14.1 ps, hold +0.4 ps; shift into the tiles: hold +275.0 ps at SS, +160.6 ps at FF | own check `check-flat-top` |
-| scan shift | every chain | 19 chains pass | see Status | own check `check-scan-top` |
+| scan shift | every chain | 19 chains pass | 19 chains pass | own check `check-scan-top` |
 | channels between tiles | at most 12 um | 11.664 um | 11.664 um (placement unchanged) | own check `check-channels` |
 | coverage | tile and top bars | tile 99.0%, 97.5%; top 99.7%, 98.7% | 99.7%, 98.8% | signoff `coverage` |
 | mutants | at least 26 of 30 | tile 27, top 28 | 28 | signoff `mutants` |
