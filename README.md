@@ -61,7 +61,9 @@ split the new flops 49, 49 and 32 over chains 16 to 18 and routed 663 nets
 again with 0 markers. The router-check stage's first round routed again
 the 71 nets of 43 new corner-spacing and end-of-line items, which left 29
 new items; its second round was stopped for time, and the first round's
-database was finished by the stage's report and GDS steps and judged.
+database was finished by hand with the stage's own report and GDS steps
+and judged. `make eco1-drc` at this commit runs both rounds, so it writes
+a database that has not been judged.
 
 Its whole sign-off (without `--release`) gave `SIGNOFF OPEN
 rbd_grad_eco1: 28 passed; open: routing, drc, record`. Frozen (598 cells
@@ -79,8 +81,9 @@ M3.S.6 items (29 before); record has no figures until a passing run.
 `signoff/pending` lists them. The own checks on this layout pass: clock
 insertion 553.2 ps and block skew 97.5, 79.8 and 75.8 ps at SS, TT and
 FF, flat timing in both modes (setup +14.1 ps, hold +0.4 ps at FF; hold
-into the tiles' SE pins +160.6 ps at FF), SLVT 10.8%, channels 11.664 um, and scan shift through all 19
-chains (2,442, 2,443 and 277 flops in chains 16 to 18).
+into the tiles' SE pins +160.6 ps at FF), SLVT 10.8%, channels 11.664
+um, and scan shift through all 19 chains (2,442, 2,443 and 277 flops in
+chains 16 to 18).
 
 **Shift timing into the tiles.** The tile's Liberty views for the layout
 flow hold `scan_en` at 0, so they have no check on it, and the top's shift
@@ -106,7 +109,10 @@ in full. For ECO 1: the flow's own extraction reads much less slew and
 wire delay than sign-off's on long nets, so the ECO stage finds long nets
 by length; the ECO route holds the other wires as fixed shapes, and the
 router's corner-spacing check misses them, which the router-check stage
-answers after the route (`runs/rbd_grad_eco1.rst`). CI (`.ci/run` with an
+answers after the route only in part (`runs/rbd_grad_eco1.rst`); the
+second layout's worst hold, +0.4 ps at FF on a scan link into chain 16,
+passes with almost no margin, since the flow's estimates put it above the
+repair's margin. `make handoff` was not run in this session. CI (`.ci/run` with an
 empty HOME on a fresh clone) passed at `696dd81` in 2,223 s, on a machine
 busy with the layout runs.
 
