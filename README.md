@@ -214,9 +214,10 @@ and checks beside ECO 1's stages; each part leaves its exit code in
 `SIGNOFF_ARGS` passes options such as `--record` or `--release` to every
 sign-off run, whose job counts are set in the Makefile. Release 1.0.1's
 run of both levels took 4 h 32 min from empty with the sign-offs one after
-another (`runs/release_1.0.1.rst`); ECO 1's two stages add about 1 h 40 min
-on 6 threads after the top's last repair, then ECO 1's sign-off (about 30
-min at 14 jobs). Stages are stamped by the content of their inputs, with
+another (`runs/release_1.0.1.rst`); in this session's build ECO 1's stage
+took 53 min on 6 threads after the top's last repair, and each round of the
+router-check stage about 50 min (check and route of 71 nets), then ECO 1's
+sign-off takes about 30 min at 14 jobs. Stages are stamped by the content of their inputs, with
 paths relative to the checkout, so a build folder is reused from any
 checkout of the same content.
 
