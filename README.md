@@ -113,8 +113,7 @@ answers after the route only in part (`runs/rbd_grad_eco1.rst`); the
 second layout's worst hold, +0.4 ps at FF on a scan link into chain 16,
 passes with almost no margin, since the flow's estimates put it above the
 repair's margin. `make handoff` was not run in this session. CI (`.ci/run` with an
-empty HOME on a fresh clone) passed at `696dd81` in 2,223 s, on a machine
-busy with the layout runs.
+empty HOME on a fresh clone) passed at `c69543a` in 794 s.
 
 ## Targets and results
 
