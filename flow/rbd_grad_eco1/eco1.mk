@@ -132,10 +132,11 @@ eco1-image: $(ECO1_STAGE_BUILD)/$(ECO1_LAST).gds flow/rbd_grad_eco1/image.py
 
 # The router's check around the new cells, on the released database and on
 # the ECO stage's, and a route of both nets of every violation that is new:
-# the ECO's routes hold the other wires as fixed shapes, against which the
-# router does not check corner spacing. A second round of check and route
-# takes what the first one left. The result is the database that sign-off
-# takes (ECO1_LAST).
+# the ECO's routes hold the other wires as fixed shapes, from whose corners
+# the router checks no corner spacing. In these rounds the nets near the
+# rerouted ones stay ordinary routing. A second round of check and route
+# takes what the first one left, and must leave nothing. The result is the
+# database that sign-off takes (ECO1_LAST).
 ECO1_DRC_RESULTS := $(ECO1_STAGE_BUILD)/orfs/results/asap7/rbd_grad/eco1_drc
 ECO1_DRC_ORFS = $(call ECO1_ORFS,$(1),FLOW_VARIANT=eco1_drc $(2))
 ECO1_DRC_INPUTS := $(ECO1_STAGE_BUILD)/eco1.stamp flow/rbd_grad_eco1/eco1_drc.tcl flow/rbd_grad_eco1/route.tcl \
@@ -166,7 +167,7 @@ $(ECO1_STAGE_BUILD)/eco1_drc.odb $(ECO1_STAGE_BUILD)/eco1_drc.gds &: $(ECO1_STAG
 	  ECO1_DRC_NOW=$(CURDIR)/$(ECO1_DRC_RESULTS)/check_1.txt ECO1_DRC_OUT=$(CURDIR)/$(ECO1_DRC_RESULTS)/route_1.odb)
 	$(call eco1_drc,check,$(ECO1_DRC_RESULTS)/route_1.odb,check_2,ECO1_DRC_OUT=$(CURDIR)/$(ECO1_DRC_RESULTS)/check_2.txt)
 	$(call eco1_drc,route,$(ECO1_DRC_RESULTS)/route_1.odb,route_2,ECO1_DRC_BEFORE=$(CURDIR)/$(ECO1_DRC_RESULTS)/before.txt \
-	  ECO1_DRC_NOW=$(CURDIR)/$(ECO1_DRC_RESULTS)/check_2.txt ECO1_DRC_OUT=$(CURDIR)/$(ECO1_DRC_RESULTS)/6_1_fill.odb)
+	  ECO1_DRC_NOW=$(CURDIR)/$(ECO1_DRC_RESULTS)/check_2.txt ECO1_DRC_OUT=$(CURDIR)/$(ECO1_DRC_RESULTS)/6_1_fill.odb ECO1_DRC_LAST=1)
 	cp $(TOP_RESULTS)/6_1_fill.sdc $(ECO1_DRC_RESULTS)/6_1_fill.sdc
 	$(call ECO1_DRC_ORFS,do-6_report do-gds)
 	$(foreach mode,func shift,$(call ECO1_DRC_ORFS,run,RUN_SCRIPT=$(CURDIR)/flow/rbd_grad/final_report.tcl \
