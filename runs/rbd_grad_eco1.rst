@@ -367,3 +367,105 @@ does not. The routing items are all corner spacing, between wires that the
 ECO's rounds routed and wires they held, or between two wires routed in
 different rounds, in the spine from x 41 to 128 um and y 88 to 140 um.
 
+
+Third layout: nets near the rerouted ones kept as routing
+----------------------------------------------------------
+
+The router checks no corner spacing from the corners of the held shapes: in
+the first round's check every new corner item paired a net that the round
+routed with one that it held, and none paired two nets routed in the same
+detailed route. In the router-check stage's rounds the signal nets whose
+wires lie within 1 um of the rerouted nets' guides (on the guide's layer)
+now stay ordinary routing; the rest, clock nets included, is held as
+before. The router leaves wires that it finds in place in its first three
+iterations (incremental mode) and moves them only at a marker, so the kept
+nets are checked in full without being routed again. The ECO stage itself
+is unchanged, and its database of the second layout is reused.
+
+A trial round on the second layout (37 nets of its 29 new items, 4,493
+nets kept) reached 22 markers in its fourth iteration and 1 after it, none
+of them corner spacing; the last one was a clock net kept as routing
+against a held wire::
+
+    [INFO FLW-0975] eco route: pass 1 took 3653 s and left 1 markers
+    violation type: Metal Spacing
+        srcs: net:clknet_0_u_drain_port\/data_clk net:eco_route_held
+
+Its second detailed route in the same session started from 25,873 markers:
+the router still had the first route's held shapes. Clock nets are now held,
+each round runs one detailed route, and what it leaves goes to the next
+round's check (a net left without a wire is routed there too); the last
+round must leave nothing. A first attempt to keep the near nets in the ECO
+stage's own route too (4,372 nets kept) stopped after an hour on a pin
+without access point (``DRT-1231`` at ``u_cordic/g_iteration[5].x_in[10]``,
+SE pin) and was stopped; the ECO stage keeps its method.
+
+``make eco1-drc`` at ``daa893c`` (6 threads, 01:24 to 03:25 UTC):
+
+======================  ========================  ==============================
+step                    found                     then
+======================  ========================  ==============================
+check, released top     33 items in 13 areas      (the reference)
+check, ECO stage        76 items, 43 new          71 nets routed again, 4,197
+                                                  kept, 0 markers, 97 nets
+                                                  routed differently (3,290 s)
+check after round 1     52 items, 19 new: corner  27 nets routed again, 3,587
+                        spacing 11 (4 with a      kept, 0 markers, 28 nets
+                        held clock net), EOL      routed differently (2,947 s)
+                        keep-out 4, same-net
+                        spacing 3, width 1
+======================  ========================  ==============================
+
+Keeping the near nets took the first round's new items from 29 to 19. What
+is left pairs a rerouted wire with a held clock net, or with a held net
+beyond the 1 um margin that a kept net reached when the router moved it.
+
+Sign-off of the third layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A whole run with ``--record`` (``-j 14``, 03:25 to 03:59 UTC) printed
+``SIGNOFF FAIL rbd_grad_eco1 (not signed off): 28 passed; failed: record;
+open: routing, drc``. Record failed only because its pending row had nothing
+left under it once the run wrote its figures to ``runs/signoff.csv``
+(``nothing fails under the pending row rbd_grad_eco1:record: remove the
+row``); the row is removed and the run was not repeated. Frozen counts 598
+cells added, none removed, resized or moved, and 826 nets rerouted. The
+routing check's 24 items lie mostly outside the 13 areas of the stage's own
+check, in the differencer's part of the spine, where nets that the router
+moved met held wires::
+
+    OPEN  routing      5 of 9 items passed, 1220 s
+            fail rules/Corner_Spacing/M2: 1 in .../routing/violations.txt: u_differencer/_3180_ and u_differencer/net4302 at 54.221 150.795 um
+            fail rules/Corner_Spacing/M3: 19 in .../routing/violations.txt: clknet_4_0_0_u_jac_mem1/g_write_stage.held_clk and jac_write_data[26] at 46.899 136.680 um, ...
+            fail rules/Corner_Spacing/M4: 1 in .../routing/violations.txt: net5354 and u_differencer/net4304 at 61.969 157.140 um
+            fail rules/Lef58EolKeepOut/M5: 3 in .../routing/violations.txt: u_differencer/_0826_ and u_differencer/entry[64] at 61.296 159.103 um, ...
+    OPEN  drc          3 of 4 items passed, 2028 s
+            fail rule/M3.S.6: 19 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (42.04, 146.04) in rbd_grad, ...
+
+==========================================  ================  ================  ================
+figure                                      second layout     third layout      limit
+==========================================  ================  ================  ================
+sign-off routing items                      23                24                0
+sign-off DRC items                          20                19                0
+nets rerouted (sign-off ``frozen``)         691               826               2,500
+setup at SS, worst                          +10.5 ps          +10.7 ps          0
+hold at FF, worst                           +0.4 ps           +0.6 ps           0
+flat timing: design setup SS, hold FF       +14.1, +0.4 ps    +14.1, +0.6 ps    0
+==========================================  ================  ================  ================
+
+The own checks pass on this layout (clock tree, flat timing in both modes,
+SLVT share, channels, scan shift). Scan shift first failed with ``fault:
+chain 16: the list has 0 flops, the netlist 2442``: make had deleted the
+ECO stage's chain list (``scan_chains.txt``) when the interrupted ECO stage
+run above was stopped, since that run had already written it. The stage's
+script was run again on the same inputs until it had written the list
+(``chain 16 takes 49 flops after u_load_port/loads_done[0]``, as before)
+and was then stopped; with that list all 19 chains pass.
+
+A trial round with no net held (``-hold 0``, the 27 nets of round 1's new
+items) stopped after 67 minutes on a pin without access point at the same
+cordic flop's SE pin as above, with 1,881 and 1,691 markers in its first two
+iterations. Next: the stage's check over every area that a round's routed
+and moved nets cover, not only the areas around the new cells; and for a
+round with no net held, the wires of the nets at that cordic pin removed
+before the route, as the route itself does after such a stop.

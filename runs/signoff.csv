@@ -14,6 +14,21 @@ rbd_grad,setup_slack_ns,0.014764
 rbd_grad,synth_cells,23758
 rbd_grad,timed_endpoints,29121
 rbd_grad,wire_length_um,322708
+rbd_grad_eco1,bench_horizon_cycles,61758
+rbd_grad_eco1,bench_knot_cycles,1920
+rbd_grad_eco1,cell_area_um2,4733.28
+rbd_grad_eco1,core_area_um2,135454
+rbd_grad_eco1,die_area_um2,142312
+rbd_grad_eco1,excepted_endpoints,5937
+rbd_grad_eco1,exceptions,17
+rbd_grad_eco1,hold_slack_ns,0.00056
+rbd_grad_eco1,max_delays_ns,0.9375
+rbd_grad_eco1,period_ns,0.9375
+rbd_grad_eco1,power_mw,140.404
+rbd_grad_eco1,setup_slack_ns,0.010659
+rbd_grad_eco1,synth_cells,24263
+rbd_grad_eco1,timed_endpoints,29791
+rbd_grad_eco1,wire_length_um,330902
 rnea_tile,cell_area_um2,5802.69
 rnea_tile,core_area_um2,8756.4
 rnea_tile,die_area_um2,9607.4

@@ -11,8 +11,8 @@ on ASAP7 for 1.0667 GHz (937.5 ps).
 ![rbd_grad with ECO 1, routed with the tiles merged; the cells that ECO 1 added in yellow](runs/rbd_grad_eco1_layout.png)
 
 The picture is the routed top with ECO 1 (the port wait counters and the
-held-beat mend), drawn from the second layout's GDS after the first round of
-its router-check stage (`make eco1-image`, `runs/rbd_grad_eco1.rst`), with
+held-beat mend), drawn from the third layout's GDS, which `make eco1-drc`
+wrote at `daa893c` (`make eco1-image`, `runs/rbd_grad_eco1.rst`), with
 the 598 cells that ECO 1 placed in yellow, grown to 1.5 um a side so that
 they show: two flags at the load and drain ports on the west edge, the rest
 in the spine beside the status crossing and the ring node.
@@ -22,18 +22,18 @@ the tile.
 
 ## Status
 
-Figures below come from the build of this session, started from an empty
-build folder at commit `861c9b2`, with the released levels' stage inputs
-unchanged since (their stamps hash the inputs' content). Commits since then
-mend the make rules, add the tile's sign-off views and change only ECO 1's
-patch and stages. The tile's final stage ran twice in this build: the first
+Figures below come from one build, started from an empty build folder at
+commit `861c9b2`, with the released levels' stage inputs unchanged since
+(their stamps hash the inputs' content). Commits since then mend the make
+rules, add the tile's sign-off views and change only ECO 1's patch and
+stages; ECO 1's router-check stage was run again at `daa893c`. The tile's final stage ran twice in this build: the first
 time its rule moved the database onto `final.gds` (a grouped rule's `$@`),
 and the mended rule wrote it again from the same route.
 
 **Released and signed off: release 1.0.1.** In the from-empty run of
 release 1.0.1 at `3a0eb6a` (`runs/release_1.0.1.rst`) both levels gave
 `SIGNOFF PASS` with the release bars and every own check passed. In this
-session's build the released layouts came out again with 1.0.1's repair
+build the released layouts came out again with 1.0.1's repair
 lists. Both levels give `SIGNOFF PASS` with `--release` again:
 `rnea_tile` 28 checks passed (not applicable: frozen, macros, antenna,
 rebuilt, levels, faults) and `rbd_grad` 30 passed (not applicable: frozen,
@@ -47,43 +47,46 @@ included.
 
 **Not signed off yet: the top with ECO 1 (`rbd_grad_eco1`, release 1.1).**
 ECO 1 adds the LOAD_WAIT and DRAIN_WAIT registers (`doc/interface.rst`,
-Port wait counters) to the routed top of release 1.0.1 and, from this
-session, makes a load data beat held by a horizon be taken two edges after
-the horizon's end (`horizon_active` is `busy`; 1.0.1 holds it until the
-flush round ends, up to 280 cycles later). Its RTL and bench change is
-`eco/eco1.patch`, applied to a copy in `build/eco1/`; the bench's
-`port_waits` run judges every held beat and fails on the patched RTL
-without the mend. The ECO runs in two stages on the released top's
-database (`make eco1`, `make eco1-drc`, `runs/rbd_grad_eco1.rst`). In this
-build the ECO stage placed 598 new cells (no released cell moved), changed
-the load port's gate in place, buffered 6 long nets before the repair,
-split the new flops 49, 49 and 32 over chains 16 to 18 and routed 663 nets
-again with 0 markers. The router-check stage's first round routed again
-the 71 nets of 43 new corner-spacing and end-of-line items, which left 29
-new items; its second round was stopped for time, and the first round's
-database was finished by hand with the stage's own report and GDS steps
-and judged. `make eco1-drc` at this commit runs both rounds, so it writes
-a database that has not been judged.
+Port wait counters) to the routed top of release 1.0.1 and makes a load
+data beat held by a horizon be taken two edges after the horizon's end
+(`horizon_active` is `busy`; 1.0.1 holds it until the flush round ends, up
+to 280 cycles later). Its RTL and bench change is `eco/eco1.patch`, applied
+to a copy in `build/eco1/`; the bench's `port_waits` run judges every held
+beat and fails on the patched RTL without the mend. The ECO runs in two
+stages on the released top's database (`make eco1`, `make eco1-drc`,
+`runs/rbd_grad_eco1.rst`). In this build the ECO stage placed 598 new cells
+(no released cell moved), changed the load port's gate in place, buffered 6
+long nets before the repair, split the new flops 49, 49 and 32 over chains
+16 to 18 and routed 663 nets again with 0 markers. The router-check stage
+(third layout, `make eco1-drc` at `daa893c`, run whole) keeps the signal
+nets within 1 um of the rerouted nets as ordinary routing, so that the
+router checks their corners: its first round took the 43 new items of its
+own check to 19 (29 with every other net held), and its second round
+routed those 27 nets with 0 markers.
 
-Its whole sign-off (without `--release`) gave `SIGNOFF OPEN
-rbd_grad_eco1: 28 passed; open: routing, drc, record`. Frozen (598 cells
-added, none removed, resized or moved, 691 nets rerouted), goals (power
-140.40 mW of 141.78), equivalence with the patched RTL's synthesis, rtl,
-bench (12 runs, the held-beat check in `port_waits`), coverage, mutants
-(survivors 5, 12, 106 and 108), gatesim 24 of 24, slack in both modes
-(setup +10.5 ps at SS, hold +0.4 ps at FF on a scan link into chain 16;
-the tiles' `scan_en` pins included), electrical (the pre-route buffers
-answer the earlier layout's 9 slew items), clocks, LVS and IR pass. Open:
-routing finds 23 corner-spacing items (6 on M2, 16 on M3, 1 on M4) between
-wires that the ECO's rounds routed and wires they held, against 38 and 43
-in the earlier layout, and the DRC deck the same kind, 4 M2.S.6 and 16
-M3.S.6 items (29 before); record has no figures until a passing run.
-`signoff/pending` lists them. The own checks on this layout pass: clock
-insertion 553.2 ps and block skew 97.5, 79.8 and 75.8 ps at SS, TT and
-FF, flat timing in both modes (setup +14.1 ps, hold +0.4 ps at FF; hold
-into the tiles' SE pins +160.6 ps at FF), SLVT 10.8%, channels 11.664
-um, and scan shift through all 19 chains (2,442, 2,443 and 277 flops in
-chains 16 to 18).
+Its whole sign-off (without `--release`, with `--record`) printed `SIGNOFF
+FAIL rbd_grad_eco1: 28 passed; failed: record; open: routing, drc`. Record
+failed only because its pending row had nothing left under it once the
+figures were written to `runs/signoff.csv`; the row is removed, and the run
+was not repeated. Frozen (598 cells added, none removed, resized or moved,
+826 nets rerouted), goals (power 140.40 mW of 141.78), equivalence with the
+patched RTL's synthesis, rtl, bench (12 runs, the held-beat check in
+`port_waits`), coverage, mutants (survivors 5, 12, 106 and 108), gatesim 24
+of 24, slack in both modes (setup +10.7 ps at SS, hold +0.6 ps at FF on a
+scan link into chain 16; the tiles' `scan_en` pins included), electrical,
+clocks, LVS and IR pass. Open: routing finds 24 items, 21 corner spacing (1
+on M2, 19 on M3, 1 on M4) and 3 end-of-line keep-out on M5, most of them in
+the differencer's part of the spine (x 38 to 62 um), outside the areas that
+the stage checks, where nets that the router moved meet held wires (the
+second layout had 23, the first 38); the DRC deck finds 19 M3.S.6
+corner-to-corner items (20 before). `signoff/pending` lists them. The own
+checks on this layout pass: clock insertion 553.2 ps and block skew 97.5,
+79.8 and 75.8 ps at SS, TT and FF, flat timing in both modes (setup +14.1
+ps, hold +0.6 ps at FF; hold into the tiles' SE pins +160.6 ps at FF),
+SLVT 10.8%, channels 11.664 um, and scan shift through all 19 chains once
+the ECO stage's chain list, which make had deleted when an interrupted run
+of the stage stopped, was written again by the stage's own script
+(`runs/rbd_grad_eco1.rst`).
 
 **Shift timing into the tiles.** The tile's Liberty views for the layout
 flow hold `scan_en` at 0, so they have no check on it, and the top's shift
@@ -108,21 +111,25 @@ hold checks carry no OCV derate, which the top's last repair answers with
 in full. For ECO 1: the flow's own extraction reads much less slew and
 wire delay than sign-off's on long nets, so the ECO stage finds long nets
 by length; the ECO route holds the other wires as fixed shapes, and the
-router's corner-spacing check misses them, which the router-check stage
-answers after the route only in part (`runs/rbd_grad_eco1.rst`); the
-second layout's worst hold, +0.4 ps at FF on a scan link into chain 16,
-passes with almost no margin, since the flow's estimates put it above the
-repair's margin. `make handoff` was not run in this session. CI (`.ci/run` with an
-empty HOME on a fresh clone) passed at `c69543a` in 794 s.
+router checks no corner spacing from their corners, which the router-check
+stage answers only in part, since its own check covers only the areas
+around the new cells while the nets it lets the router move reach further
+(`runs/rbd_grad_eco1.rst`); with every net left as routing, a trial round
+stopped on a pin without access point (`DRT-1231`) at a cordic flop's SE
+pin; the third layout's worst hold, +0.6 ps at FF on a scan link into
+chain 16, passes with almost no margin, since the flow's estimates put it
+above the repair's margin. `make handoff` has not been run for ECO 1's layouts. CI
+(`.ci/run` with an empty HOME on a fresh clone) passed at `daa893c` in
+1,009 s.
 
 ## Targets and results
 
 The released column is release 1.0.1's run (`runs/release_1.0.1.rst`),
-signed off; this session's build of the released levels gave the same
-figures where its sign-off ran. The ECO 1 column is the second ECO layout
-of this session's build (the router check's first round), from its whole
-sign-off run, which is `SIGNOFF OPEN` (routing, drc, record); the earlier
-layout's figures are in `runs/rbd_grad_eco1.rst`.
+signed off; this build of the released levels gave the same
+figures where its sign-off ran. The ECO 1 column is the third ECO layout
+(`make eco1-drc` at `daa893c`), from its whole sign-off run, which is not
+signed off (routing and drc open), and its own checks; the earlier
+layouts' figures are in `runs/rbd_grad_eco1.rst`.
 
 | target | specification | released (1.0.1) | top with ECO 1 | from |
 |---|---|---|---|---|
@@ -130,22 +137,22 @@ layout's figures are in `runs/rbd_grad_eco1.rst`.
 | 32-knot horizon | at most 63,360 cycles | 61,758 | 61,758 | top bench `workload` |
 | results | bit-exact to the model | tile 8 and top 15 runs on RTL; 10 and 22 gate-level runs | 16 runs on RTL, 24 gate-level runs | signoff `bench`, `gatesim` |
 | recursion bound | at most 7 cycles | 6 on 29 marked loads, 7 on one; 7 at most over 288 loads | tile unchanged | RTL assertion, `make recursion-report` |
-| setup at SS, 5% OCV, 28 ps | slack at least 0 | tile +28.2 ps; top +14.8 ps | +10.5 ps | signoff `slack` |
-| hold at SS and FF | slack at least 0 | tile +8.0 ps at FF; top +6.5 ps at FF | +0.4 ps at FF |  signoff `slack` |
+| setup at SS, 5% OCV, 28 ps | slack at least 0 | tile +28.2 ps; top +14.8 ps | +10.7 ps | signoff `slack` |
+| hold at SS and FF | slack at least 0 | tile +8.0 ps at FF; top +6.5 ps at FF | +0.6 ps at FF |  signoff `slack` |
 | port skew | at most 46.9 ps | tile 18.5 ps; top 23.0 ps | 20.7 ps | signoff `clocks` |
 | clock slew | at most 60 ps at TT | tile 51.2 ps; top 56.2 ps | 56.2 ps | signoff `clocks` |
-| signal slew | at most 320 ps | tile 234.4 ps; top 307.6 ps | 309.9 ps | signoff `electrical` |
+| signal slew | at most 320 ps | tile 234.4 ps; top 307.6 ps | 309.7 ps | signoff `electrical` |
 | clock insertion | at most 595 ps | 551.6 ps at SS | 553.2 ps at SS | own check `check-clock-top` |
 | clock skew, block and tile | at most 100 ps and 80 ps | block 96.1 ps at SS, 78.5 TT, 74.6 FF; tile 35.2 ps | block 97.5, 79.8, 75.8 ps; tile 35.2 ps | own checks `check-clock-top`, `check-clock-tile` |
-| flat timing, 24 accumulate loops | slack at least 0 at SS and FF | loops setup 254.4, hold 9.7 ps; design +19.4 ps, hold +5.4 ps | loops 254.4 and 9.7 ps; design +14.1 ps, hold +0.4 ps; shift into the tiles: hold +275.0 ps at SS, +160.6 ps at FF | own check `check-flat-top` |
+| flat timing, 24 accumulate loops | slack at least 0 at SS and FF | loops setup 254.4, hold 9.7 ps; design +19.4 ps, hold +5.4 ps | loops 254.4 and 9.7 ps; design +14.1 ps, hold +0.6 ps; shift into the tiles: hold +275.0 ps at SS, +160.6 ps at FF | own check `check-flat-top` |
 | scan shift | every chain | 19 chains pass | 19 chains pass | own check `check-scan-top` |
 | channels between tiles | at most 12 um | 11.664 um | 11.664 um (placement unchanged) | own check `check-channels` |
 | coverage | tile and top bars | tile 99.0%, 97.5%; top 99.7%, 98.7% | 99.7%, 98.8% | signoff `coverage` |
 | mutants | at least 26 of 30 | tile 27, top 28 | 28 | signoff `mutants` |
 | SLVT share | at most 35% a level | tile 1.1%, top 10.4% | 10.8% | own check `check-vt-top` |
 | IR drop | 2.5% top, 0.5% tile | top VDD 1.73%, VSS 2.11%; tile 0.26%, 0.25% | VDD 1.73%, VSS 2.11% | signoff `ir` |
-| DRC, LVS | clean | both levels pass both | LVS passes; DRC 20 corner-to-corner items, routing 23 | signoff `drc`, `lvs`, `routing` |
-| ECO: cells added, nets rerouted | at most 800 and 2,500 | | 598 and 691 | signoff `frozen`, `goals` |
+| DRC, LVS | clean | both levels pass both | LVS passes; DRC 19 corner-to-corner items, routing 24 | signoff `drc`, `lvs`, `routing` |
+| ECO: cells added, nets rerouted | at most 800 and 2,500 | | 598 and 826 | signoff `frozen`, `goals` |
 | ECO: released cells moved or removed | none | | none | signoff `frozen` |
 | power on the workload | at most 141.78 mW (ECO) | 140.38 mW | 140.40 mW | signoff `power` |
 
@@ -213,10 +220,10 @@ and checks beside ECO 1's stages; each part leaves its exit code in
 `SIGNOFF_ARGS` passes options such as `--record` or `--release` to every
 sign-off run, whose job counts are set in the Makefile. Release 1.0.1's
 run of both levels took 4 h 32 min from empty with the sign-offs one after
-another (`runs/release_1.0.1.rst`); in this session's build ECO 1's stage
-took 53 min on 6 threads after the top's last repair, and each round of the
-router-check stage about 50 min (check and route of 71 nets), then ECO 1's
-sign-off takes about 30 min at 14 jobs. Stages are stamped by the content of their inputs, with
+another (`runs/release_1.0.1.rst`); in this build ECO 1's stage
+took 53 min on 6 threads after the top's last repair, the router-check
+stage 2 h 1 min (its rounds routed 71 and 27 nets in 55 and 49 min), and
+ECO 1's sign-off about 35 min at 14 jobs. Stages are stamped by the content of their inputs, with
 paths relative to the checkout, so a build folder is reused from any
 checkout of the same content.
 
