@@ -119,8 +119,8 @@ stopped on a pin without access point (`DRT-1231`) at a cordic flop's SE
 pin; the third layout's worst hold, +0.6 ps at FF on a scan link into
 chain 16, passes with almost no margin, since the flow's estimates put it
 above the repair's margin. `make handoff` has not been run for ECO 1's layouts. CI
-(`.ci/run` with an empty HOME on a fresh clone) passed at `daa893c` in
-1,009 s.
+(`.ci/run` with an empty HOME on a fresh clone) passed at `9693872` in
+940 s.
 
 ## Targets and results
 
