@@ -14,8 +14,8 @@ tile_stage = "final"
 # odb and gds are the ECO's routed top with the tile's layout merged in
 [files]
 synth = "build/eco1/synth.v"
-odb = "build/rbd_grad_eco1/eco1_drc.odb"
-gds = "build/rbd_grad_eco1/eco1_drc.gds"
+odb = "build/rbd_grad_eco1/eco1_clean.odb"
+gds = "build/rbd_grad_eco1/eco1_clean.gds"
 
 # The ECO starts from the released top after its last repair and keeps its
 # ports, pins, pin order, outline and placement: new cells go into free

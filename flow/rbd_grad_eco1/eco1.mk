@@ -7,7 +7,7 @@
 ECO1_SOURCE := build/eco1
 # The ECO's last stage, whose database and GDS sign-off, the checks and the
 # hand-off take
-ECO1_LAST := eco1_drc
+ECO1_LAST := eco1_clean
 ECO1_PATCH := eco/eco1.patch
 ECO1_SOURCE_INPUTS := $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv) $(ECO1_PATCH)
 ECO1_SOURCE_FILES := $(shell $(PYTHON) -c "import json; d = json.load(open('eco/design.json')); \
@@ -135,8 +135,8 @@ eco1-image: $(ECO1_STAGE_BUILD)/$(ECO1_LAST).gds flow/rbd_grad_eco1/image.py
 # the ECO's routes hold the other wires as fixed shapes, from whose corners
 # the router checks no corner spacing. In these rounds the nets near the
 # rerouted ones stay ordinary routing. A second round of check and route
-# takes what the first one left, and must leave nothing. The result is the
-# database that sign-off takes (ECO1_LAST).
+# takes what the first one left, and must leave nothing. The clean stage
+# below takes its result.
 ECO1_DRC_RESULTS := $(ECO1_STAGE_BUILD)/orfs/results/asap7/rbd_grad/eco1_drc
 ECO1_DRC_ORFS = $(call ECO1_ORFS,$(1),FLOW_VARIANT=eco1_drc $(2))
 ECO1_DRC_INPUTS := $(ECO1_STAGE_BUILD)/eco1.stamp flow/rbd_grad_eco1/eco1_drc.tcl flow/rbd_grad_eco1/route.tcl \
@@ -175,3 +175,69 @@ $(ECO1_STAGE_BUILD)/eco1_drc.odb $(ECO1_STAGE_BUILD)/eco1_drc.gds &: $(ECO1_STAG
 	  REPORT_NAME=eco1_drc TOP_REPORTS=$(CURDIR)/$(ECO1_REPORTS)) &&) true
 	cp $(ECO1_DRC_RESULTS)/6_final.gds $(ECO1_STAGE_BUILD)/eco1_drc.gds
 	cp $(ECO1_DRC_RESULTS)/6_final.odb $(ECO1_STAGE_BUILD)/eco1_drc.odb
+
+# The router's check of the whole top, against the same check of the
+# released database, and rounds that route the nets of each new item between
+# two nets, with the nets near them kept as routing and the router stopped
+# after its incremental iterations, which move no kept net; until a check
+# finds nothing new or ECO1_CLEAN_ROUNDS have run. What the last check still
+# finds is listed in reports/eco1_clean_left.txt. The result is the database
+# that sign-off takes (ECO1_LAST).
+ECO1_CLEAN_RESULTS := $(ECO1_STAGE_BUILD)/orfs/results/asap7/rbd_grad/eco1_clean
+ECO1_CLEAN_THREADS := 12
+ECO1_CLEAN_STRIPS := 8
+ECO1_CLEAN_ROUNDS := 4
+# the router's last iteration in a round: 0 to 2 are its incremental ones
+ECO1_CLEAN_END_ITERATION := 2
+ECO1_CLEAN_ORFS = $(call ECO1_ORFS,$(1),FLOW_VARIANT=eco1_clean NUM_CORES=$(ECO1_CLEAN_THREADS) $(2))
+ECO1_CLEAN_INPUTS := $(ECO1_STAGE_BUILD)/eco1_drc.stamp flow/rbd_grad_eco1/eco1_clean.tcl
+
+.PHONY: eco1-clean
+help::
+	@echo "make eco1-clean         router check of the whole top after       build/rbd_grad_eco1/eco1_clean.odb, .gds"
+	@echo "                        eco1-drc, rounds of route until clean     reports/eco1_clean_left.txt"
+eco1-clean: $(ECO1_STAGE_BUILD)/eco1_clean.odb
+
+$(ECO1_STAGE_BUILD)/eco1_clean.stamp: $(ECO1_CLEAN_INPUTS) FORCE
+	$(call stamp,$@,$(ECO1_CLEAN_INPUTS),$(ECO1_SETTINGS) $(ECO1_CLEAN_THREADS) $(ECO1_CLEAN_STRIPS) $(ECO1_CLEAN_ROUNDS) $(ECO1_CLEAN_END_ITERATION))
+
+# eco1_clean STEP IN LOG [VARIABLES]
+eco1_clean = $(call ECO1_CLEAN_ORFS,run,RUN_SCRIPT=$(CURDIR)/flow/rbd_grad_eco1/eco1_clean.tcl \
+  RUN_LOG_NAME_STEM=eco1_clean_$(3) ECO1_CLEAN_STEP=$(1) ECO1_DRC_IN=$(CURDIR)/$(2) \
+  ECO1_SDC=$(CURDIR)/constraints/rbd_grad_flow.sdc ECO1_SETUP=$(CURDIR)/flow/rbd_grad/eco_setup.tcl \
+  ECO1_CLEAN_STRIPS=$(ECO1_CLEAN_STRIPS) ECO1_CLEAN_END_ITERATION=$(ECO1_CLEAN_END_ITERATION) ECO1_DRC_BEFORE=$(CURDIR)/$(ECO1_CLEAN_RESULTS)/before.txt $(ECO1_SETTINGS) $(4))
+
+# eco1_clean_round PREVIOUS ROUND: skipped once a check was clean; the
+# route runs when the check finds new items or the previous round left
+# markers or nets without a wire
+define eco1_clean_round
+	R=$(ECO1_CLEAN_RESULTS); if [ -e $$R/clean ]; then cp $$R/round_$(1).odb $$R/round_$(2).odb; else \
+	$(call eco1_clean,check,$(ECO1_CLEAN_RESULTS)/round_$(1).odb,check_$(2),ECO1_DRC_OUT=$(CURDIR)/$$R/check_$(2).txt) && \
+	$(call eco1_clean,compare,$(ECO1_CLEAN_RESULTS)/round_$(1).odb,compare_$(2),ECO1_CLEAN_NOW=$(CURDIR)/$$R/check_$(2).txt \
+	  ECO1_CLEAN_PAIRS=$(CURDIR)/$$R/pairs_$(2).txt) && \
+	if [ -z "$$(grep -v '^#' $$R/pairs_$(2).txt)" ] && [ ! -e $$R/left_$(1).txt ]; then \
+	  cp $$R/pairs_$(2).txt $$R/clean; cp $$R/round_$(1).odb $$R/round_$(2).odb; else \
+	$(call eco1_clean,route,$(ECO1_CLEAN_RESULTS)/round_$(1).odb,route_$(2),ECO1_CLEAN_PAIRS=$(CURDIR)/$$R/pairs_$(2).txt \
+	  ECO1_CLEAN_LEFT=$(CURDIR)/$$R/left_$(2).txt ECO1_DRC_OUT=$(CURDIR)/$$R/round_$(2).odb ); fi; fi
+
+endef
+
+$(ECO1_STAGE_BUILD)/eco1_clean.odb $(ECO1_STAGE_BUILD)/eco1_clean.gds &: $(ECO1_STAGE_BUILD)/eco1_clean.stamp \
+  $(ECO1_STAGE_BUILD)/eco1_drc.odb $(TOP_BUILD)/eco.odb
+	rm -rf $(ECO1_CLEAN_RESULTS)
+	mkdir -p $(ECO1_CLEAN_RESULTS)
+	$(call eco1_clean,check,$(TOP_BUILD)/eco.odb,check_before,ECO1_DRC_OUT=$(CURDIR)/$(ECO1_CLEAN_RESULTS)/before.txt)
+	cp $(ECO1_STAGE_BUILD)/eco1_drc.odb $(ECO1_CLEAN_RESULTS)/round_0.odb
+	$(foreach round,$(shell seq $(ECO1_CLEAN_ROUNDS)),$(call eco1_clean_round,$(shell expr $(round) - 1),$(round)))
+	R=$(ECO1_CLEAN_RESULTS); if [ -e $$R/clean ]; then cp $$R/clean $(ECO1_REPORTS)/eco1_clean_left.txt; else \
+	$(call eco1_clean,check,$(ECO1_CLEAN_RESULTS)/round_$(ECO1_CLEAN_ROUNDS).odb,check_final,ECO1_DRC_OUT=$(CURDIR)/$$R/check_final.txt) && \
+	$(call eco1_clean,compare,$(ECO1_CLEAN_RESULTS)/round_$(ECO1_CLEAN_ROUNDS).odb,compare_final,ECO1_CLEAN_NOW=$(CURDIR)/$$R/check_final.txt \
+	  ECO1_CLEAN_PAIRS=$(CURDIR)/$(ECO1_REPORTS)/eco1_clean_left.txt); fi
+	cp $(ECO1_CLEAN_RESULTS)/round_$(ECO1_CLEAN_ROUNDS).odb $(ECO1_CLEAN_RESULTS)/6_1_fill.odb
+	cp $(TOP_RESULTS)/6_1_fill.sdc $(ECO1_CLEAN_RESULTS)/6_1_fill.sdc
+	$(call ECO1_CLEAN_ORFS,do-6_report do-gds)
+	$(foreach mode,func shift,$(call ECO1_CLEAN_ORFS,run,RUN_SCRIPT=$(CURDIR)/flow/rbd_grad/final_report.tcl \
+	  RUN_LOG_NAME_STEM=eco1_clean_report_$(mode) REPORT_DB=$(CURDIR)/$(ECO1_CLEAN_RESULTS)/6_final.odb REPORT_MODE=$(mode) \
+	  REPORT_NAME=eco1_clean TOP_REPORTS=$(CURDIR)/$(ECO1_REPORTS)) &&) true
+	cp $(ECO1_CLEAN_RESULTS)/6_final.gds $(ECO1_STAGE_BUILD)/eco1_clean.gds
+	cp $(ECO1_CLEAN_RESULTS)/6_final.odb $(ECO1_STAGE_BUILD)/eco1_clean.odb
