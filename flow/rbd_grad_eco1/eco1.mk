@@ -176,64 +176,66 @@ $(ECO1_STAGE_BUILD)/eco1_drc.odb $(ECO1_STAGE_BUILD)/eco1_drc.gds &: $(ECO1_STAG
 	cp $(ECO1_DRC_RESULTS)/6_final.gds $(ECO1_STAGE_BUILD)/eco1_drc.gds
 	cp $(ECO1_DRC_RESULTS)/6_final.odb $(ECO1_STAGE_BUILD)/eco1_drc.odb
 
-# The router's check of the whole top, against the same check of the
-# released database, and rounds that route the nets of each new item between
-# two nets, with the nets near them kept as routing and the router stopped
-# after its incremental iterations, which move no kept net; until a check
-# finds nothing new or ECO1_CLEAN_ROUNDS have run. What the last check still
-# finds is listed in reports/eco1_clean_left.txt. The result is the database
-# that sign-off takes (ECO1_LAST).
+# Released wiring back on the nets that the ECO's routes changed with their
+# pins unchanged (patches that the router wrote into kept nets, kept nets it
+# moved), then the router's check of the whole top against the same check of
+# the released database; a restored net that a new item names gets the
+# ECO's wiring again, twice at most. What the last check still finds is
+# listed in reports/eco1_clean_left.txt (items between two nets) and
+# reports/eco1_clean_nets.txt (nets of every new item). The result is the
+# database that sign-off takes (ECO1_LAST).
 ECO1_CLEAN_RESULTS := $(ECO1_STAGE_BUILD)/orfs/results/asap7/rbd_grad/eco1_clean
 ECO1_CLEAN_THREADS := 12
 ECO1_CLEAN_STRIPS := 8
-ECO1_CLEAN_ROUNDS := 4
-# the router's last iteration in a round: 0 to 2 are its incremental ones
-ECO1_CLEAN_END_ITERATION := 2
 ECO1_CLEAN_ORFS = $(call ECO1_ORFS,$(1),FLOW_VARIANT=eco1_clean NUM_CORES=$(ECO1_CLEAN_THREADS) $(2))
-ECO1_CLEAN_INPUTS := $(ECO1_STAGE_BUILD)/eco1_drc.stamp flow/rbd_grad_eco1/eco1_clean.tcl
+ECO1_CLEAN_INPUTS := $(ECO1_STAGE_BUILD)/eco1_drc.stamp flow/rbd_grad_eco1/eco1_clean.tcl flow/rbd_grad_eco1/restore_nets.py
 
 .PHONY: eco1-clean
 help::
-	@echo "make eco1-clean         router check of the whole top after       build/rbd_grad_eco1/eco1_clean.odb, .gds"
-	@echo "                        eco1-drc, rounds of route until clean     reports/eco1_clean_left.txt"
+	@echo "make eco1-clean         released wiring back on needlessly        build/rbd_grad_eco1/eco1_clean.odb, .gds"
+	@echo "                        changed nets, router check of the top     reports/eco1_clean_left.txt"
 eco1-clean: $(ECO1_STAGE_BUILD)/eco1_clean.odb
 
 $(ECO1_STAGE_BUILD)/eco1_clean.stamp: $(ECO1_CLEAN_INPUTS) FORCE
-	$(call stamp,$@,$(ECO1_CLEAN_INPUTS),$(ECO1_SETTINGS) $(ECO1_CLEAN_THREADS) $(ECO1_CLEAN_STRIPS) $(ECO1_CLEAN_ROUNDS) $(ECO1_CLEAN_END_ITERATION))
+	$(call stamp,$@,$(ECO1_CLEAN_INPUTS),$(ECO1_SETTINGS) $(ECO1_CLEAN_THREADS) $(ECO1_CLEAN_STRIPS))
 
 # eco1_clean STEP IN LOG [VARIABLES]
 eco1_clean = $(call ECO1_CLEAN_ORFS,run,RUN_SCRIPT=$(CURDIR)/flow/rbd_grad_eco1/eco1_clean.tcl \
   RUN_LOG_NAME_STEM=eco1_clean_$(3) ECO1_CLEAN_STEP=$(1) ECO1_DRC_IN=$(CURDIR)/$(2) \
   ECO1_SDC=$(CURDIR)/constraints/rbd_grad_flow.sdc ECO1_SETUP=$(CURDIR)/flow/rbd_grad/eco_setup.tcl \
-  ECO1_CLEAN_STRIPS=$(ECO1_CLEAN_STRIPS) ECO1_CLEAN_END_ITERATION=$(ECO1_CLEAN_END_ITERATION) ECO1_DRC_BEFORE=$(CURDIR)/$(ECO1_CLEAN_RESULTS)/before.txt $(ECO1_SETTINGS) $(4))
+  ECO1_CLEAN_STRIPS=$(ECO1_CLEAN_STRIPS) ECO1_DRC_BEFORE=$(CURDIR)/$(ECO1_CLEAN_RESULTS)/before.txt $(ECO1_SETTINGS) $(4))
 
-# eco1_clean_round PREVIOUS ROUND: skipped once a check was clean; the
-# route runs when the check finds new items or the previous round left
-# markers or nets without a wire
-define eco1_clean_round
-	R=$(ECO1_CLEAN_RESULTS); if [ -e $$R/clean ]; then cp $$R/round_$(1).odb $$R/round_$(2).odb; else \
-	$(call eco1_clean,check,$(ECO1_CLEAN_RESULTS)/round_$(1).odb,check_$(2),ECO1_DRC_OUT=$(CURDIR)/$$R/check_$(2).txt) && \
-	$(call eco1_clean,compare,$(ECO1_CLEAN_RESULTS)/round_$(1).odb,compare_$(2),ECO1_CLEAN_NOW=$(CURDIR)/$$R/check_$(2).txt \
-	  ECO1_CLEAN_PAIRS=$(CURDIR)/$$R/pairs_$(2).txt) && \
-	if [ -z "$$(grep -v '^#' $$R/pairs_$(2).txt)" ] && [ ! -e $$R/left_$(1).txt ]; then \
-	  cp $$R/pairs_$(2).txt $$R/clean; cp $$R/round_$(1).odb $$R/round_$(2).odb; else \
-	$(call eco1_clean,route,$(ECO1_CLEAN_RESULTS)/round_$(1).odb,route_$(2),ECO1_CLEAN_PAIRS=$(CURDIR)/$$R/pairs_$(2).txt \
-	  ECO1_CLEAN_LEFT=$(CURDIR)/$$R/left_$(2).txt ECO1_DRC_OUT=$(CURDIR)/$$R/round_$(2).odb ); fi; fi
+# eco1_clean_check DATABASE N: check and compare, to check_N.txt, pairs_N.txt, nets_N.txt
+eco1_clean_check = $(call eco1_clean,check,$(1),check_$(2),ECO1_DRC_OUT=$(CURDIR)/$(ECO1_CLEAN_RESULTS)/check_$(2).txt) && \
+  $(call eco1_clean,compare,$(1),compare_$(2),ECO1_CLEAN_NOW=$(CURDIR)/$(ECO1_CLEAN_RESULTS)/check_$(2).txt \
+    ECO1_CLEAN_PAIRS=$(CURDIR)/$(ECO1_CLEAN_RESULTS)/pairs_$(2).txt ECO1_CLEAN_NETS=$(CURDIR)/$(ECO1_CLEAN_RESULTS)/nets_$(2).txt)
 
-endef
+# eco1_clean_undo N: the restored nets that check N names get the ECO's wiring again
+eco1_clean_undo = $(PYTHON) flow/rbd_grad_eco1/restore_nets.py undo $(ECO1_CLEAN_RESULTS)/eco.def \
+    $(ECO1_CLEAN_RESULTS)/restore.txt $(ECO1_CLEAN_RESULTS)/nets_$(1).txt $(ECO1_CLEAN_RESULTS)/undo_$(1).def \
+    $(ECO1_CLEAN_RESULTS)/undo_$(1).txt && \
+  $(call eco1_clean,restore,$(ECO1_CLEAN_RESULTS)/step_$(1).odb,undo_$(1),ECO1_CLEAN_LIST=$(CURDIR)/$(ECO1_CLEAN_RESULTS)/undo_$(1).txt \
+    ECO1_CLEAN_RESTORE=$(CURDIR)/$(ECO1_CLEAN_RESULTS)/undo_$(1).def ECO1_DRC_OUT=$(CURDIR)/$(ECO1_CLEAN_RESULTS)/step_$(2).odb)
 
 $(ECO1_STAGE_BUILD)/eco1_clean.odb $(ECO1_STAGE_BUILD)/eco1_clean.gds &: $(ECO1_STAGE_BUILD)/eco1_clean.stamp \
   $(ECO1_STAGE_BUILD)/eco1_drc.odb $(TOP_BUILD)/eco.odb
 	rm -rf $(ECO1_CLEAN_RESULTS)
 	mkdir -p $(ECO1_CLEAN_RESULTS)
+	$(call eco1_clean,def,$(TOP_BUILD)/eco.odb,def_released,ECO1_CLEAN_DEF=$(CURDIR)/$(ECO1_CLEAN_RESULTS)/released.def)
+	$(call eco1_clean,def,$(ECO1_STAGE_BUILD)/eco1_drc.odb,def_eco,ECO1_CLEAN_DEF=$(CURDIR)/$(ECO1_CLEAN_RESULTS)/eco.def)
+	$(PYTHON) flow/rbd_grad_eco1/restore_nets.py select $(ECO1_CLEAN_RESULTS)/released.def $(ECO1_CLEAN_RESULTS)/eco.def \
+	  $(ECO1_CLEAN_RESULTS)/restore.def $(ECO1_CLEAN_RESULTS)/restore.txt
+	$(call eco1_clean,restore,$(ECO1_STAGE_BUILD)/eco1_drc.odb,restore,ECO1_CLEAN_LIST=$(CURDIR)/$(ECO1_CLEAN_RESULTS)/restore.txt \
+	  ECO1_CLEAN_RESTORE=$(CURDIR)/$(ECO1_CLEAN_RESULTS)/restore.def ECO1_DRC_OUT=$(CURDIR)/$(ECO1_CLEAN_RESULTS)/step_1.odb)
 	$(call eco1_clean,check,$(TOP_BUILD)/eco.odb,check_before,ECO1_DRC_OUT=$(CURDIR)/$(ECO1_CLEAN_RESULTS)/before.txt)
-	cp $(ECO1_STAGE_BUILD)/eco1_drc.odb $(ECO1_CLEAN_RESULTS)/round_0.odb
-	$(foreach round,$(shell seq $(ECO1_CLEAN_ROUNDS)),$(call eco1_clean_round,$(shell expr $(round) - 1),$(round)))
-	R=$(ECO1_CLEAN_RESULTS); if [ -e $$R/clean ]; then cp $$R/clean $(ECO1_REPORTS)/eco1_clean_left.txt; else \
-	$(call eco1_clean,check,$(ECO1_CLEAN_RESULTS)/round_$(ECO1_CLEAN_ROUNDS).odb,check_final,ECO1_DRC_OUT=$(CURDIR)/$$R/check_final.txt) && \
-	$(call eco1_clean,compare,$(ECO1_CLEAN_RESULTS)/round_$(ECO1_CLEAN_ROUNDS).odb,compare_final,ECO1_CLEAN_NOW=$(CURDIR)/$$R/check_final.txt \
-	  ECO1_CLEAN_PAIRS=$(CURDIR)/$(ECO1_REPORTS)/eco1_clean_left.txt); fi
-	cp $(ECO1_CLEAN_RESULTS)/round_$(ECO1_CLEAN_ROUNDS).odb $(ECO1_CLEAN_RESULTS)/6_1_fill.odb
+	$(call eco1_clean_check,$(ECO1_CLEAN_RESULTS)/step_1.odb,1)
+	$(call eco1_clean_undo,1,2)
+	$(call eco1_clean_check,$(ECO1_CLEAN_RESULTS)/step_2.odb,2)
+	$(call eco1_clean_undo,2,3)
+	$(call eco1_clean_check,$(ECO1_CLEAN_RESULTS)/step_3.odb,3)
+	cp $(ECO1_CLEAN_RESULTS)/pairs_3.txt $(ECO1_REPORTS)/eco1_clean_left.txt
+	cp $(ECO1_CLEAN_RESULTS)/nets_3.txt $(ECO1_REPORTS)/eco1_clean_nets.txt
+	cp $(ECO1_CLEAN_RESULTS)/step_3.odb $(ECO1_CLEAN_RESULTS)/6_1_fill.odb
 	cp $(TOP_RESULTS)/6_1_fill.sdc $(ECO1_CLEAN_RESULTS)/6_1_fill.sdc
 	$(call ECO1_CLEAN_ORFS,do-6_report do-gds)
 	$(foreach mode,func shift,$(call ECO1_CLEAN_ORFS,run,RUN_SCRIPT=$(CURDIR)/flow/rbd_grad/final_report.tcl \

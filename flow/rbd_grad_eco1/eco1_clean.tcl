@@ -1,35 +1,31 @@
-# Router check of the whole top after ECO 1's router-check stage, and a
-# route of the nets of every new violation between two nets
+# Released wiring back on the nets that ECO 1's routes changed needlessly,
+# and the router's check of the whole top
 #
-# The router-check stage (eco1_drc.tcl) checks only the areas around the new
-# cells, while the nets that its rounds move can meet held wires anywhere:
-# its third layout had 24 items outside those areas. The router checks no
-# corner spacing from held shapes, and from its fourth iteration on it rips
-# up and moves the kept nets around its markers, next to held wires that it
-# does not check against. This stage's rounds therefore
-# - check the whole top, in vertical strips, against the same check of the
-#   released database;
-# - route the nets of each new item between two nets, a clock net only if
-#   the item has no other net, with every net (clock nets too) within 1 um
-#   of their guides kept as ordinary routing and the rest held;
-# - stop the router after its incremental iterations (ECO1_CLEAN_END_ITERATION,
-#   0 to 2), in which it routes only the nets without a wire and leaves every
-#   kept net in place, so a round moves no other net; what those iterations
-#   leave is found by the next round's check.
+# The ECO's detailed routes write every net that they keep as ordinary
+# routing, and the router adds patches (RECT) to such nets' vias as it
+# writes them; it also moves kept nets at its markers. It checks those
+# patches and moves against the nets that it routes, but not the corners of
+# the held wires around them, so new corner-spacing and end-of-line items
+# appear along the kept nets. After the router-check stage, 85 nets differed
+# from the released top only by such patches and 83 more were routed
+# differently with their pins unchanged; 13 of the sign-off's 24 routing
+# items named a net of the first kind. This stage gives those nets their
+# released wiring back (restore_nets.py picks them from the DEFs), checks
+# the whole top, and gives the ECO's wiring back to each restored net that a
+# new item names, since its released wires may now meet the ECO's new cells
+# or wires.
 #
 # ECO1_CLEAN_STEP:
+#   def      ECO1_DRC_IN written as DEF to ECO1_CLEAN_DEF
+#   restore  the wires of the nets listed in ECO1_CLEAN_LIST (first word of
+#            each line) replaced by their routing in ECO1_CLEAN_RESTORE
+#            (DEF), written to ECO1_DRC_OUT
 #   check    every item of the router's check of ECO1_DRC_IN over the whole
 #            top (type, nets, layer) to ECO1_DRC_OUT
-#   compare  the items of ECO1_CLEAN_NOW that are not in ECO1_DRC_BEFORE
-#            and name two nets or more, to ECO1_CLEAN_PAIRS; reads no
-#            database. New items that name one net (a net against itself
-#            or against a cell) are counted in the log and not routed: a
-#            route cannot part a net from itself, and the released top has
-#            items of that kind of its own.
-#   route    the route of the nets of ECO1_CLEAN_PAIRS and of any net that
-#            an earlier round left without a wire; if the router leaves
-#            markers or nets without a wire, ECO1_CLEAN_LEFT is written so
-#            that the next round runs even if its check finds nothing new.
+#   compare  the items of ECO1_CLEAN_NOW that are not in ECO1_DRC_BEFORE:
+#            those between two nets or more to ECO1_CLEAN_PAIRS, the nets of
+#            every new item (one net against itself or a cell included) to
+#            ECO1_CLEAN_NETS; reads no database
 
 set script_dir [file dirname [info script]]
 
@@ -41,6 +37,37 @@ proc eco_clean_read {file} {
 }
 
 switch $::env(ECO1_CLEAN_STEP) {
+    def {
+        read_db $::env(ECO1_DRC_IN)
+        write_def $::env(ECO1_CLEAN_DEF)
+    }
+    restore {
+        read_db $::env(ECO1_DRC_IN)
+        set block [ord::get_db_block]
+        set nets {}
+        foreach line [eco_clean_read $::env(ECO1_CLEAN_LIST)] {
+            # the first word as written, with the name's escapes
+            set name [lindex [split $line " "] 0]
+            set net [$block findNet $name]
+            if {$net eq "NULL" || [$net isSpecial]} {
+                utl::error FLW 1098 "eco1 clean: net $name of [file tail $::env(ECO1_CLEAN_LIST)] is not found"
+            }
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            lappend nets $net
+        }
+        if {[llength $nets]} {
+            read_def -floorplan_initialize $::env(ECO1_CLEAN_RESTORE)
+        }
+        foreach net $nets {
+            if {[$net getWire] eq "NULL"} {
+                utl::error FLW 1099 "eco1 clean: [$net getName] has no wire after the restore"
+            }
+        }
+        utl::info FLW 1094 "eco1 clean: wiring of [llength $nets] nets replaced from [file tail $::env(ECO1_CLEAN_RESTORE)]"
+        write_db $::env(ECO1_DRC_OUT)
+    }
     check {
         # the router-check stage's procedures, without a step of its own
         set ::env(ECO1_DRC_STEP) none
@@ -64,103 +91,28 @@ switch $::env(ECO1_CLEAN_STEP) {
     compare {
         set before [eco_clean_read $::env(ECO1_DRC_BEFORE)]
         set pairs {}
-        set single 0
+        set single {}
+        set names [dict create]
         foreach item [eco_clean_read $::env(ECO1_CLEAN_NOW)] {
             if {[lsearch -exact $before $item] >= 0} continue
             if {[llength [lindex $item 1]] >= 2} {
                 lappend pairs $item
             } else {
-                incr single
+                lappend single $item
             }
+            foreach name [lindex $item 1] { dict set names $name 1 }
         }
         set stream [open $::env(ECO1_CLEAN_PAIRS) w]
         puts $stream "# Generated by flow/rbd_grad_eco1/eco1_clean.tcl: items of [file tail $::env(ECO1_CLEAN_NOW)]\
             between two nets that the released top does not have, type nets layer"
         foreach item $pairs { puts $stream [list {*}$item] }
         close $stream
-        utl::info FLW 1091 "eco1 clean: [llength $pairs] new items between two nets; $single new items of one net, not routed"
-        foreach item $pairs { puts "  $item" }
-    }
-    route {
-        # the router-check stage's procedures and hold, without a step of
-        # its own; its near-net search takes clock nets too
-        set ::env(ECO1_DRC_STEP) none
-        source [file join $script_dir eco1_drc.tcl]
-        set body [info body eco_drc_near]
-        set filter {[$net getSigType] ne "SIGNAL"}
-        if {[string first $filter $body] < 0} {
-            utl::error FLW 1094 "eco1 clean: the near-net search has no signal filter to widen"
-        }
-        proc eco_drc_near {nets margin} [string map [list $filter {[$net getSigType] ni {SIGNAL CLOCK}}] $body]
-
-        set nets [dict create]
-        set items [eco_clean_read $::env(ECO1_CLEAN_PAIRS)]
-        foreach item $items {
-            set signal {}
-            set clock {}
-            foreach reported [lindex $item 1] {
-                # the router's report escapes brackets and slashes in names
-                set net [$block findNet $reported]
-                if {$net eq "NULL"} {
-                    set net [$block findNet [string map {\\ {}} $reported]]
-                }
-                if {$net eq "NULL"} {
-                    utl::error FLW 1098 "eco1 clean: net $reported of item {$item} is not found"
-                }
-                if {[$net isSpecial]} continue
-                set name [$net getName]
-                if {[$net getSigType] eq "CLOCK"} {
-                    lappend clock $name $net
-                } else {
-                    lappend signal $name $net
-                }
-            }
-            set nets [dict merge $nets [expr {[llength $signal] ? $signal : $clock}]]
-        }
-        set unrouted 0
-        foreach net [$block getNets] {
-            if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getGuides]] > 0} {
-                dict set nets [$net getName] $net
-                incr unrouted
-            }
-        }
-        utl::info FLW 1095 "eco1 clean: [llength $items] items, [dict size $nets] nets to route\
-            ($unrouted without a wire): [join [dict keys $nets] { }]"
-
-        set markers 0
-        if {[dict size $nets]} {
-            if {[env_var_exists_and_non_empty PRE_DETAIL_ROUTE_TCL]} {
-                source $::env(PRE_DETAIL_ROUTE_TCL)
-            }
-            eco_route::begin
-            if {[catch {eco_route::route {} [dict values $nets] -passes 1 \
-                -end_iteration $::env(ECO1_CLEAN_END_ITERATION)} message]} {
-                if {![string match *FLW-0978* $message]} {
-                    error $message
-                }
-                set markers [expr {[catch {drt::detailed_route_num_drvs} count] ? -1 : $count}]
-            } else {
-                utl::info FLW 1096 "eco1 clean: wires of $message nets routed again, no marker left"
-            }
-        }
-        set unrouted 0
-        foreach net [$block getNets] {
-            if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getGuides]] > 0} {
-                incr unrouted
-            }
-        }
-        if {$unrouted || $markers} {
-            set stream [open $::env(ECO1_CLEAN_LEFT) w]
-            puts $stream "# Generated by flow/rbd_grad_eco1/eco1_clean.tcl: $markers markers, $unrouted nets without a wire"
-            close $stream
-            utl::warn FLW 1093 "eco1 clean: the router leaves $markers markers and $unrouted nets without a wire;\
-                the next round's check judges them"
-        }
-        set antennas [check_antennas]
-        if {$antennas} {
-            utl::error FLW 1097 "eco1 clean: $antennas nets break the antenna rules after the route"
-        }
-        write_db $::env(ECO1_DRC_OUT)
+        set stream [open $::env(ECO1_CLEAN_NETS) w]
+        puts $stream "# Generated by flow/rbd_grad_eco1/eco1_clean.tcl: nets of the new items of [file tail $::env(ECO1_CLEAN_NOW)]"
+        foreach name [dict keys $names] { puts $stream $name }
+        close $stream
+        utl::info FLW 1091 "eco1 clean: [llength $pairs] new items between two nets, [llength $single] new items of one net"
+        foreach item [concat $pairs $single] { puts "  $item" }
     }
     default {
         utl::error FLW 1092 "eco1 clean: unknown step $::env(ECO1_CLEAN_STEP)"
