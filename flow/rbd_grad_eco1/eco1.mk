@@ -180,7 +180,9 @@ $(ECO1_STAGE_BUILD)/eco1_drc.odb $(ECO1_STAGE_BUILD)/eco1_drc.gds &: $(ECO1_STAG
 # pins unchanged (patches that the router wrote into kept nets, kept nets it
 # moved), then the router's check of the whole top against the same check of
 # the released database; a restored net that a new item names gets the
-# ECO's wiring again, twice at most. What the last check still finds is
+# ECO's wiring again, twice at most. Then the patches that the router wrote
+# at the markers of the new two-net items are dropped, and a net whose trim
+# the next check names gets its patches back. What the last check still finds is
 # listed in reports/eco1_clean_left.txt (items between two nets) and
 # reports/eco1_clean_nets.txt (nets of every new item). The result is the
 # database that sign-off takes (ECO1_LAST).
@@ -205,10 +207,11 @@ eco1_clean = $(call ECO1_CLEAN_ORFS,run,RUN_SCRIPT=$(CURDIR)/flow/rbd_grad_eco1/
   ECO1_SDC=$(CURDIR)/constraints/rbd_grad_flow.sdc ECO1_SETUP=$(CURDIR)/flow/rbd_grad/eco_setup.tcl \
   ECO1_CLEAN_STRIPS=$(ECO1_CLEAN_STRIPS) ECO1_DRC_BEFORE=$(CURDIR)/$(ECO1_CLEAN_RESULTS)/before.txt $(ECO1_SETTINGS) $(4))
 
-# eco1_clean_check DATABASE N: check and compare, to check_N.txt, pairs_N.txt, nets_N.txt
+# eco1_clean_check DATABASE N: check and compare, to check_N.txt, pairs_N.txt, nets_N.txt, boxes_N.txt
 eco1_clean_check = $(call eco1_clean,check,$(1),check_$(2),ECO1_DRC_OUT=$(CURDIR)/$(ECO1_CLEAN_RESULTS)/check_$(2).txt) && \
   $(call eco1_clean,compare,$(1),compare_$(2),ECO1_CLEAN_NOW=$(CURDIR)/$(ECO1_CLEAN_RESULTS)/check_$(2).txt \
-    ECO1_CLEAN_PAIRS=$(CURDIR)/$(ECO1_CLEAN_RESULTS)/pairs_$(2).txt ECO1_CLEAN_NETS=$(CURDIR)/$(ECO1_CLEAN_RESULTS)/nets_$(2).txt)
+    ECO1_CLEAN_PAIRS=$(CURDIR)/$(ECO1_CLEAN_RESULTS)/pairs_$(2).txt ECO1_CLEAN_NETS=$(CURDIR)/$(ECO1_CLEAN_RESULTS)/nets_$(2).txt \
+    ECO1_CLEAN_BOXES=$(CURDIR)/$(ECO1_CLEAN_RESULTS)/boxes_$(2).txt)
 
 # eco1_clean_undo N: the restored nets that check N names get the ECO's wiring again
 eco1_clean_undo = $(PYTHON) flow/rbd_grad_eco1/restore_nets.py undo $(ECO1_CLEAN_RESULTS)/eco.def \
@@ -233,9 +236,20 @@ $(ECO1_STAGE_BUILD)/eco1_clean.odb $(ECO1_STAGE_BUILD)/eco1_clean.gds &: $(ECO1_
 	$(call eco1_clean_check,$(ECO1_CLEAN_RESULTS)/step_2.odb,2)
 	$(call eco1_clean_undo,2,3)
 	$(call eco1_clean_check,$(ECO1_CLEAN_RESULTS)/step_3.odb,3)
-	cp $(ECO1_CLEAN_RESULTS)/pairs_3.txt $(ECO1_REPORTS)/eco1_clean_left.txt
-	cp $(ECO1_CLEAN_RESULTS)/nets_3.txt $(ECO1_REPORTS)/eco1_clean_nets.txt
-	cp $(ECO1_CLEAN_RESULTS)/step_3.odb $(ECO1_CLEAN_RESULTS)/6_1_fill.odb
+	$(call eco1_clean,def,$(ECO1_CLEAN_RESULTS)/step_3.odb,def_3,ECO1_CLEAN_DEF=$(CURDIR)/$(ECO1_CLEAN_RESULTS)/step_3.def)
+	$(PYTHON) flow/rbd_grad_eco1/restore_nets.py trim $(ECO1_CLEAN_RESULTS)/step_3.def $(ECO1_CLEAN_RESULTS)/boxes_3.txt \
+	  $(ECO1_CLEAN_RESULTS)/trim.def $(ECO1_CLEAN_RESULTS)/trim.txt
+	$(call eco1_clean,restore,$(ECO1_CLEAN_RESULTS)/step_3.odb,trim,ECO1_CLEAN_LIST=$(CURDIR)/$(ECO1_CLEAN_RESULTS)/trim.txt \
+	  ECO1_CLEAN_RESTORE=$(CURDIR)/$(ECO1_CLEAN_RESULTS)/trim.def ECO1_DRC_OUT=$(CURDIR)/$(ECO1_CLEAN_RESULTS)/step_4.odb)
+	$(call eco1_clean_check,$(ECO1_CLEAN_RESULTS)/step_4.odb,4)
+	$(PYTHON) flow/rbd_grad_eco1/restore_nets.py undo $(ECO1_CLEAN_RESULTS)/step_3.def $(ECO1_CLEAN_RESULTS)/trim.txt \
+	  $(ECO1_CLEAN_RESULTS)/nets_4.txt $(ECO1_CLEAN_RESULTS)/undo_4.def $(ECO1_CLEAN_RESULTS)/undo_4.txt
+	$(call eco1_clean,restore,$(ECO1_CLEAN_RESULTS)/step_4.odb,undo_4,ECO1_CLEAN_LIST=$(CURDIR)/$(ECO1_CLEAN_RESULTS)/undo_4.txt \
+	  ECO1_CLEAN_RESTORE=$(CURDIR)/$(ECO1_CLEAN_RESULTS)/undo_4.def ECO1_DRC_OUT=$(CURDIR)/$(ECO1_CLEAN_RESULTS)/step_5.odb)
+	$(call eco1_clean_check,$(ECO1_CLEAN_RESULTS)/step_5.odb,5)
+	cp $(ECO1_CLEAN_RESULTS)/pairs_5.txt $(ECO1_REPORTS)/eco1_clean_left.txt
+	cp $(ECO1_CLEAN_RESULTS)/nets_5.txt $(ECO1_REPORTS)/eco1_clean_nets.txt
+	cp $(ECO1_CLEAN_RESULTS)/step_5.odb $(ECO1_CLEAN_RESULTS)/6_1_fill.odb
 	cp $(TOP_RESULTS)/6_1_fill.sdc $(ECO1_CLEAN_RESULTS)/6_1_fill.sdc
 	$(call ECO1_CLEAN_ORFS,do-6_report do-gds)
 	$(foreach mode,func shift,$(call ECO1_CLEAN_ORFS,run,RUN_SCRIPT=$(CURDIR)/flow/rbd_grad/final_report.tcl \
