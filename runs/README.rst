@@ -351,6 +351,15 @@ from back end 1 on).
      - 0 router markers; router check 19 new items after round 1; sign-off 24 routing, 19 DRC items
      - 4,733
 
+   * - rbd_grad with ECO 1, fourth layout: released wiring back, patches dropped (`rbd_grad_eco1.rst`_)
+     - clean stage, whole sign-off (SIGNOFF PASS)
+     - 10.7
+     - 0
+     - 0.6
+     - 0
+     - router check of the whole top 2 new items (not reported by sign-off); sign-off routing and DRC clean
+     - 4,733
+
 .. _trial_placement.rst: trial_placement.rst
 .. _rnea_tile_backend_1.rst: rnea_tile_backend_1.rst
 .. _rbd_grad_backend_1.rst: rbd_grad_backend_1.rst
@@ -370,9 +379,9 @@ tile-image`` from the GDS of the routed tile of back end 5 (stage final);
 ``rbd_grad_layout.png`` shows the routed top of back end 5 after its last
 repair (stage eco) with its tiles merged. ``rbd_grad_eco1_layout.png`` and
 ``rbd_grad_eco1_inset.png`` are drawn by ``flow/rbd_grad_eco1/image.py`` from
-the third ECO layout's GDS, which ``make eco1-drc`` wrote at ``daa893c``
-(``build/rbd_grad_eco1/eco1_drc.gds``), with the cells of its ``new_cells.txt``
+the fourth ECO layout's GDS, which ``make eco1-clean`` wrote at ``6ceac6f``
+(``build/rbd_grad_eco1/eco1_clean.gds``), with the cells of its ``new_cells.txt``
 marked. ``signoff.csv`` holds the main figures of each level's last whole
 sign-off run, written by ``signoff run --record`` (the tile's back end 5,
-the top's back end 5, the top with ECO 1's third layout, whose run is not
-signed off), which later runs compare against.
+the top's back end 5, the top with ECO 1's fourth layout, signed off),
+which later runs compare against.

@@ -469,3 +469,149 @@ iterations. Next: the stage's check over every area that a round's routed
 and moved nets cover, not only the areas around the new cells; and for a
 round with no net held, the wires of the nets at that cordic pin removed
 before the route, as the route itself does after such a stop.
+
+Fourth layout: released wiring back on needlessly changed nets
+--------------------------------------------------------------
+
+**The whole top checked.** The router's check of the whole top in eight
+vertical strips (the clean stage's ``check`` step, 12 threads, about 3.5
+minutes a database) found 188 items on the released top and 215 on the
+third layout. Of the third layout's new items, 24 name two nets; 22 of them
+are sign-off's routing items (its three end-of-line items on M5 are one item
+here), and two were not reported by sign-off (end-of-line keep-out on M3
+between ``eco1_u_port_wait/u_drain_counter/_107_`` and
+``u_load_port/net3737``, corner spacing on M2 between ``eco1__159_`` and
+``net7681``). In four strips the check found two more items, on
+``jac_read_memory`` at a strip's edge. Four such checks started side by
+side (about 18 GB each) ran out of memory and the kernel killed two; the
+stage runs them one after the other.
+
+**A trial of routes that move no kept net** (``53c492f``): rounds that route
+both nets of each new item (a clock net only when the item has no other),
+with every net within 1 um kept as routing, clock nets included, and the
+router stopped after its incremental iterations (0 to 2), in which it routes
+only nets without a wire. Round 1 routed 42 nets with 7,360 kept in 2,617 s
+and left 523 markers; its check found 22 of the 24 old items gone and 25
+new ones, five of them shorts. Sign-off's routing check alone (``--only
+routing``) on that database reported 11 corner-spacing items on M3, a cut
+short, end-of-line items on M4, a spacing item against VSS and four shorts.
+The second round was stopped and the method dropped.
+
+**Cause.** Among sign-off's 24 items were pairs of nets whose wire segments
+and vias were exactly the released ones. Their DEF shows what changed: the
+router, which writes back every net that it keeps as ordinary routing,
+added a patch to a via, such as ``NEW M3 ( 12537 144348 ) RECT ( -9 -34 9
+-17 )`` on ``net3835``, whose corner is the marker at (12.546, 144.311) um
+against ``net8461``. It checks such patches, and the kept nets that it moves
+at its markers, against the nets that it routes but not against the corners
+of the held wires. Of the 826 nets that sign-off's ``frozen`` counted as
+rerouted in the third layout, 598 are the new cells' nets, 85 differ from
+the released top only by patches (96 added, 1 removed) and 143 were routed
+differently, 83 of them with their pins unchanged. Thirteen of the 24 items
+name a net of the 85.
+
+**The clean stage** (``make eco1-clean``, ``flow/rbd_grad_eco1/eco1_clean.tcl``
+and ``restore_nets.py``, at ``6ceac6f``, 12 threads, 08:20 to 08:47 UTC)
+starts from the third layout's database and:
+
+=====================================  ======================================
+step                                   result
+=====================================  ======================================
+released wiring put back (DEF          167 nets: 85 changed only by patches,
+compare, ``read_def``)                 82 routed differently with pins
+                                       unchanged; 1 clock net with a
+                                       non-default rule left as routed
+check 1                                74 new two-net items, 6 of one net:
+                                       released wires meet the ECO's
+ECO's wiring back on restored nets     21 nets
+that a new item names
+check 2                                11 new two-net items, 3 of one net
+ECO's wiring back again                8 nets, 3 of them not given back
+                                       before (24 in all; 143 nets keep
+                                       the released wiring)
+check 3                                4 new two-net items, 3 of one net
+patches at those items' markers        3 patches on 3 nets
+dropped
+check 4                                2 new two-net items, 2 of one net
+patches given back to a trimmed net    1 net (``_107_``: its item changed
+that check 4 names                     from end-of-line keep-out to corner
+                                       spacing without the patch)
+check 5 (the stage's last)             2 new two-net items, 3 of one net
+=====================================  ======================================
+
+The last check's items are the two that sign-off did not report on the
+third layout's identical wires, and three of one net each on the ECO's own
+nets (end-of-line keep-out and spacing on M2 of ``eco1__164_``, width on M3
+of ``_107_``), present since the first layout
+(``build/rbd_grad_eco1/reports/eco1_clean_left.txt`` and
+``eco1_clean_nets.txt``). A whole sign-off run on the database after the
+restore and before the patch step was stopped once routing had reported:
+everything that had run passed (slack, frozen, LVS, IR among them) except
+routing, with two corner-spacing items on M3, both at a patch that the
+router had written on a routed net (the scan enable buffer's net of the load
+counter against ``_050_`` at (112.491, 91.339) um, and
+``u_differencer/net4301`` against ``_0541_`` at (58.383, 129.359) um). The
+patch step was added for them.
+
+Sign-off of the fourth layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clean stage's database (``build/rbd_grad_eco1/eco1_clean.odb``,
+``.gds``) is now the one that sign-off, the own checks and the hand-off
+take (``ECO1_LAST = eco1_clean``). Its whole sign-off with ``--record``
+(``-j 14``, 08:49 to 09:22 UTC, commit ``6ceac6f`` with the pending rows
+removed) printed ``SIGNOFF PASS rbd_grad_eco1: 30 passed; not applicable:
+antenna, rebuilt, faults, record``. Frozen counts 598 cells added, none
+removed, resized or moved, and 683 nets rerouted (826 in the third layout);
+routing finds 0 violations, 0 shorts and 0 opens over the whole top; the
+DRC deck finds 0 items in the 292 of the die's 1,458 windows that it runs
+(its default draw; ``--seed`` draws others). Setup +10.7 ps at SS
+(``load_valid`` to the load port's word gate), hold +0.6 ps at FF (the scan
+link from ``u_load_port/loads_done[0]`` into ``u_status_crossing/hold[25]``),
+power 140.40 mW. The run's lines::
+
+    signoff 1.6d: rbd_grad_eco1 (block, asap7); logs in /var/cache/corrib-rbd/b1/signoff/rbd_grad_eco1
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 45 s
+    PASS  placement    4 of 4 items passed, 49 s
+    PASS  parasitics   3 of 3 items passed, 87 s
+    PASS  electrical   13 of 13 items passed, 88 s
+    PASS  slack        39 of 39 items passed, 93 s
+    PASS  grid         7 of 7 items passed, 103 s
+    PASS  structure    6 of 6 items passed, 105 s
+    PASS  equiv        6 of 6 items passed, 106 s
+    PASS  corners      11 of 11 items passed, 107 s
+    PASS  crossings    10 of 10 items passed, 111 s
+    PASS  bench        16 of 16 items passed, 125 s
+    PASS  frozen       5 of 5 items passed, 132 s
+    PASS  design       14 of 14 items passed, 140 s
+    PASS  macros       19 of 19 items passed, 178 s
+    PASS  coverage     3 of 3 items passed, 178 s
+    PASS  clocks       16 of 16 items passed, 269 s
+    PASS  constrained  19 of 19 items passed, 298 s
+    PASS  exceptions   3 of 3 items passed, 328 s
+    PASS  sdc          23 of 23 items passed, 344 s
+    PASS  power        4 of 4 items passed, 440 s
+    PASS  rtl          6 of 6 items passed, 470 s
+    PASS  gatesim      24 of 24 items passed, 523 s
+    PASS  routing      6 of 6 items passed, 597 s
+    PASS  lvs          7 of 7 items passed, 632 s
+    PASS  ir           2 of 2 items passed, 725 s
+    PASS  mutants      2 of 2 items passed, 1069 s
+    PASS  drc          3 of 3 items passed, 1588 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        6 of 6 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    figures: bench_knot_cycles=1920 bench_horizon_cycles=61758 synth_cells=24263 die_area_um2=1.4231e+05 core_area_um2=1.3545e+05 cell_area_um2=4733.3 wire_length_um=3.309e+05 power_mw=140.4 period_ns=0.9375 setup_slack_ns=0.010664 hold_slack_ns=0.00056 timed_endpoints=29791 exceptions=17 excepted_endpoints=5937 max_delays_ns=0.9375
+    SIGNOFF PASS rbd_grad_eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The own checks on its netlist and SPEF (``make -k checks-top`` with the
+ECO's database, chain list and sign-off folder, 09:22 to 09:36 UTC) pass:
+clock insertion 553.2 ps, block skew 97.5, 79.8 and 75.8 ps at SS, TT and
+FF; flat timing setup +14.1 ps at SS and hold +0.6 ps at FF, the 24
+accumulate loops at least 254.4 ps of setup and 9.7 ps of hold; in shift,
+hold through the tiles' ``scan_en`` pins +275.0 ps at SS and +160.6 ps at
+FF; SLVT 10.8%; channels 11.664 um; scan shift through all 19 chains.

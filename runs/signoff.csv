@@ -25,10 +25,10 @@ rbd_grad_eco1,hold_slack_ns,0.00056
 rbd_grad_eco1,max_delays_ns,0.9375
 rbd_grad_eco1,period_ns,0.9375
 rbd_grad_eco1,power_mw,140.404
-rbd_grad_eco1,setup_slack_ns,0.010659
+rbd_grad_eco1,setup_slack_ns,0.010664
 rbd_grad_eco1,synth_cells,24263
 rbd_grad_eco1,timed_endpoints,29791
-rbd_grad_eco1,wire_length_um,330902
+rbd_grad_eco1,wire_length_um,330903
 rnea_tile,cell_area_um2,5802.69
 rnea_tile,core_area_um2,8756.4
 rnea_tile,die_area_um2,9607.4

@@ -11,8 +11,8 @@ on ASAP7 for 1.0667 GHz (937.5 ps).
 ![rbd_grad with ECO 1, routed with the tiles merged; the cells that ECO 1 added in yellow](runs/rbd_grad_eco1_layout.png)
 
 The picture is the routed top with ECO 1 (the port wait counters and the
-held-beat mend), drawn from the third layout's GDS, which `make eco1-drc`
-wrote at `daa893c` (`make eco1-image`, `runs/rbd_grad_eco1.rst`), with
+held-beat mend), drawn from the fourth layout's GDS, which `make eco1-clean`
+wrote at `6ceac6f` (`make eco1-image`, `runs/rbd_grad_eco1.rst`), with
 the 598 cells that ECO 1 placed in yellow, grown to 1.5 um a side so that
 they show: two flags at the load and drain ports on the west edge, the rest
 in the spine beside the status crossing and the ring node.
@@ -26,7 +26,8 @@ Figures below come from one build, started from an empty build folder at
 commit `861c9b2`, with the released levels' stage inputs unchanged since
 (their stamps hash the inputs' content). Commits since then mend the make
 rules, add the tile's sign-off views and change only ECO 1's patch and
-stages; ECO 1's router-check stage was run again at `daa893c`. The tile's final stage ran twice in this build: the first
+stages; ECO 1's router-check stage was run again at `daa893c`, and its
+clean stage ran at `6ceac6f`. The tile's final stage ran twice in this build: the first
 time its rule moved the database onto `final.gds` (a grouped rule's `$@`),
 and the mended rule wrote it again from the same route.
 
@@ -45,48 +46,48 @@ exception on `scan_en`; the figure was recorded and the second run passed.
 Every own check passes on both levels, the new flat timing in shift
 included.
 
-**Not signed off yet: the top with ECO 1 (`rbd_grad_eco1`, release 1.1).**
-ECO 1 adds the LOAD_WAIT and DRAIN_WAIT registers (`doc/interface.rst`,
-Port wait counters) to the routed top of release 1.0.1 and makes a load
-data beat held by a horizon be taken two edges after the horizon's end
-(`horizon_active` is `busy`; 1.0.1 holds it until the flush round ends, up
-to 280 cycles later). Its RTL and bench change is `eco/eco1.patch`, applied
-to a copy in `build/eco1/`; the bench's `port_waits` run judges every held
-beat and fails on the patched RTL without the mend. The ECO runs in two
-stages on the released top's database (`make eco1`, `make eco1-drc`,
-`runs/rbd_grad_eco1.rst`). In this build the ECO stage placed 598 new cells
-(no released cell moved), changed the load port's gate in place, buffered 6
-long nets before the repair, split the new flops 49, 49 and 32 over chains
-16 to 18 and routed 663 nets again with 0 markers. The router-check stage
-(third layout, `make eco1-drc` at `daa893c`, run whole) keeps the signal
-nets within 1 um of the rerouted nets as ordinary routing, so that the
-router checks their corners: its first round took the 43 new items of its
-own check to 19 (29 with every other net held), and its second round
-routed those 27 nets with 0 markers.
+**Signed off, not released yet: the top with ECO 1 (`rbd_grad_eco1`,
+release 1.1).** ECO 1 adds the LOAD_WAIT and DRAIN_WAIT registers
+(`doc/interface.rst`, Port wait counters) to the routed top of release
+1.0.1 and makes a load data beat held by a horizon be taken two edges after
+the horizon's end (`horizon_active` is `busy`; 1.0.1 holds it until the
+flush round ends, up to 280 cycles later). Its RTL and bench change is
+`eco/eco1.patch`, applied to a copy in `build/eco1/`; the bench's
+`port_waits` run judges every held beat and fails on the patched RTL
+without the mend. The ECO runs in three stages on the released top's
+database (`make eco1`, `make eco1-drc`, `make eco1-clean`,
+`runs/rbd_grad_eco1.rst`). The ECO stage placed 598 new cells (no released
+cell moved), changed the load port's gate in place, buffered 6 long nets
+before the repair, split the new flops 49, 49 and 32 over chains 16 to 18
+and routed 663 nets again with 0 markers; the router-check stage routed
+the nets of the new items of the router's own check around the new cells
+in two rounds. The detailed router writes back every net that it keeps as
+routing, adds patches to their vias and moves some at its markers, without
+checking the held wires' corners: 85 released nets came out changed only by
+patches and 82 more routed differently with their pins unchanged. The clean
+stage (fourth layout, at `6ceac6f`) gives those 167 nets their released
+wiring back, gives the ECO's wiring back to the 24 that the router's check
+of the whole top then names (143 keep the released wiring), and drops 2 patches that the router wrote at
+the last new items (a third one is kept, since its net's item only changed
+kind without it). Its last check of the whole top finds 2 new items between
+two nets (end-of-line keep-out on M3, corner spacing on M2, on the ECO
+stage's own nets) that sign-off does not report.
 
-Its whole sign-off (without `--release`, with `--record`) printed `SIGNOFF
-FAIL rbd_grad_eco1: 28 passed; failed: record; open: routing, drc`. Record
-failed only because its pending row had nothing left under it once the
-figures were written to `runs/signoff.csv`; the row is removed, and the run
-was not repeated. Frozen (598 cells added, none removed, resized or moved,
-826 nets rerouted), goals (power 140.40 mW of 141.78), equivalence with the
-patched RTL's synthesis, rtl, bench (12 runs, the held-beat check in
-`port_waits`), coverage, mutants (survivors 5, 12, 106 and 108), gatesim 24
-of 24, slack in both modes (setup +10.7 ps at SS, hold +0.6 ps at FF on a
-scan link into chain 16; the tiles' `scan_en` pins included), electrical,
-clocks, LVS and IR pass. Open: routing finds 24 items, 21 corner spacing (1
-on M2, 19 on M3, 1 on M4) and 3 end-of-line keep-out on M5, most of them in
-the differencer's part of the spine (x 38 to 62 um), outside the areas that
-the stage checks, where nets that the router moved meet held wires (the
-second layout had 23, the first 38); the DRC deck finds 19 M3.S.6
-corner-to-corner items (20 before). `signoff/pending` lists them. The own
-checks on this layout pass: clock insertion 553.2 ps and block skew 97.5,
-79.8 and 75.8 ps at SS, TT and FF, flat timing in both modes (setup +14.1
-ps, hold +0.6 ps at FF; hold into the tiles' SE pins +160.6 ps at FF),
-SLVT 10.8%, channels 11.664 um, and scan shift through all 19 chains once
-the ECO stage's chain list, which make had deleted when an interrupted run
-of the stage stopped, was written again by the stage's own script
-(`runs/rbd_grad_eco1.rst`).
+Its whole sign-off (`--record`, 08:49 to 09:22 UTC) printed `SIGNOFF PASS
+rbd_grad_eco1: 30 passed; not applicable: antenna, rebuilt, faults,
+record`: frozen (598 cells added, none removed, resized or moved, 683 nets
+rerouted), goals (power 140.40 mW of 141.78), equivalence with the patched
+RTL's synthesis, rtl, bench (16 runs, the held-beat check in `port_waits`),
+coverage, mutants (survivors 5, 12, 106 and 108), gatesim 24 of 24, slack
+in both modes (setup +10.7 ps at SS, hold +0.6 ps at FF on a scan link into
+chain 16; the tiles' `scan_en` pins included), electrical, clocks, routing
+(0 violations over the whole top), DRC (0 items in the deck's 292 sampled
+windows of 1,458), LVS and IR pass. The own checks on this layout pass
+(`make -k checks-top` on its sign-off netlist and SPEF): clock insertion
+553.2 ps and block skew 97.5, 79.8 and 75.8 ps at SS, TT and FF, flat
+timing in both modes (setup +14.1 ps at SS, hold +0.6 ps at FF; hold into
+the tiles' SE pins +160.6 ps at FF), SLVT 10.8%, channels 11.664 um, and
+scan shift through all 19 chains.
 
 **Shift timing into the tiles.** The tile's Liberty views for the layout
 flow hold `scan_en` at 0, so they have no check on it, and the top's shift
@@ -111,14 +112,17 @@ hold checks carry no OCV derate, which the top's last repair answers with
 in full. For ECO 1: the flow's own extraction reads much less slew and
 wire delay than sign-off's on long nets, so the ECO stage finds long nets
 by length; the ECO route holds the other wires as fixed shapes, and the
-router checks no corner spacing from their corners, which the router-check
-stage answers only in part, since its own check covers only the areas
-around the new cells while the nets it lets the router move reach further
-(`runs/rbd_grad_eco1.rst`); with every net left as routing, a trial round
-stopped on a pin without access point (`DRT-1231`) at a cordic flop's SE
-pin; the third layout's worst hold, +0.6 ps at FF on a scan link into
-chain 16, passes with almost no margin, since the flow's estimates put it
-above the repair's margin. `make handoff` has not been run for ECO 1's layouts. CI
+router checks no corner spacing from their corners and writes patches into
+the nets that it keeps as routing, which the clean stage answers by putting
+the released wiring back where the pins are unchanged and by dropping the
+patches at the items that are left; its own last check still finds 2 new
+items between two nets and 3 of one net on the ECO stage's nets, which
+sign-off does not report, and sign-off's DRC deck runs on a sample of the
+die's windows (`runs/rbd_grad_eco1.rst`); with every net left as routing, a
+trial round stopped on a pin without access point (`DRT-1231`) at a cordic
+flop's SE pin; the worst hold, +0.6 ps at FF on a scan link into chain 16,
+passes with almost no margin, since the flow's estimates put it above the
+repair's margin. `make handoff` has not been run for ECO 1's layouts. CI
 (`.ci/run` with an empty HOME on a fresh clone) passed at `9693872` in
 940 s.
 
@@ -126,10 +130,10 @@ above the repair's margin. `make handoff` has not been run for ECO 1's layouts. 
 
 The released column is release 1.0.1's run (`runs/release_1.0.1.rst`),
 signed off; this build of the released levels gave the same
-figures where its sign-off ran. The ECO 1 column is the third ECO layout
-(`make eco1-drc` at `daa893c`), from its whole sign-off run, which is not
-signed off (routing and drc open), and its own checks; the earlier
-layouts' figures are in `runs/rbd_grad_eco1.rst`.
+figures where its sign-off ran. The ECO 1 column is the fourth ECO layout
+(`make eco1-clean` at `6ceac6f`), from its whole sign-off run, which gave
+`SIGNOFF PASS`, and its own checks; the earlier layouts' figures are in
+`runs/rbd_grad_eco1.rst`.
 
 | target | specification | released (1.0.1) | top with ECO 1 | from |
 |---|---|---|---|---|
@@ -139,7 +143,7 @@ layouts' figures are in `runs/rbd_grad_eco1.rst`.
 | recursion bound | at most 7 cycles | 6 on 29 marked loads, 7 on one; 7 at most over 288 loads | tile unchanged | RTL assertion, `make recursion-report` |
 | setup at SS, 5% OCV, 28 ps | slack at least 0 | tile +28.2 ps; top +14.8 ps | +10.7 ps | signoff `slack` |
 | hold at SS and FF | slack at least 0 | tile +8.0 ps at FF; top +6.5 ps at FF | +0.6 ps at FF |  signoff `slack` |
-| port skew | at most 46.9 ps | tile 18.5 ps; top 23.0 ps | 20.7 ps | signoff `clocks` |
+| port skew | at most 46.9 ps | tile 18.5 ps; top 23.0 ps | 20.6 ps | signoff `clocks` |
 | clock slew | at most 60 ps at TT | tile 51.2 ps; top 56.2 ps | 56.2 ps | signoff `clocks` |
 | signal slew | at most 320 ps | tile 234.4 ps; top 307.6 ps | 309.7 ps | signoff `electrical` |
 | clock insertion | at most 595 ps | 551.6 ps at SS | 553.2 ps at SS | own check `check-clock-top` |
@@ -151,16 +155,20 @@ layouts' figures are in `runs/rbd_grad_eco1.rst`.
 | mutants | at least 26 of 30 | tile 27, top 28 | 28 | signoff `mutants` |
 | SLVT share | at most 35% a level | tile 1.1%, top 10.4% | 10.8% | own check `check-vt-top` |
 | IR drop | 2.5% top, 0.5% tile | top VDD 1.73%, VSS 2.11%; tile 0.26%, 0.25% | VDD 1.73%, VSS 2.11% | signoff `ir` |
-| DRC, LVS | clean | both levels pass both | LVS passes; DRC 19 corner-to-corner items, routing 24 | signoff `drc`, `lvs`, `routing` |
-| ECO: cells added, nets rerouted | at most 800 and 2,500 | | 598 and 826 | signoff `frozen`, `goals` |
+| DRC, LVS | clean | both levels pass both | routing, DRC and LVS pass | signoff `drc`, `lvs`, `routing` |
+| ECO: cells added, nets rerouted | at most 800 and 2,500 | | 598 and 683 | signoff `frozen`, `goals` |
 | ECO: released cells moved or removed | none | | none | signoff `frozen` |
 | power on the workload | at most 141.78 mW (ECO) | 140.38 mW | 140.40 mW | signoff `power` |
 
 ## Releases
 
-Release 1.1 (ECO 1, the port wait counters) is not made yet: it waits for
-`SIGNOFF PASS` of `rbd_grad_eco1`, then a from-empty `make signoff`, CI
-on a fresh clone and `signoff run --release` at all three configurations.
+Release 1.1 (ECO 1, the port wait counters) is not made yet. `rbd_grad_eco1`
+gives `SIGNOFF PASS` on this build (fourth layout); the release waits for a
+from-empty `make signoff` with `--release` at all three configurations, CI
+on a fresh clone and `make handoff`. From empty, that run takes about 4 h
+to the released top's last repair and about 3 h 20 min more for
+ECO 1's three stages, then the sign-offs: longer than one working session
+here.
 
 Release 1.0.1 (tag `v1.0.1`, commit `3a0eb6a`) is the block of the run
 `runs/release_1.0.1.rst`: from a fresh clone with an empty build folder,
@@ -222,8 +230,9 @@ sign-off run, whose job counts are set in the Makefile. Release 1.0.1's
 run of both levels took 4 h 32 min from empty with the sign-offs one after
 another (`runs/release_1.0.1.rst`); in this build ECO 1's stage
 took 53 min on 6 threads after the top's last repair, the router-check
-stage 2 h 1 min (its rounds routed 71 and 27 nets in 55 and 49 min), and
-ECO 1's sign-off about 35 min at 14 jobs. Stages are stamped by the content of their inputs, with
+stage 2 h 1 min (its rounds routed 71 and 27 nets in 55 and 49 min), the
+clean stage 27 min on 12 threads, and ECO 1's sign-off about 33 min at 14
+jobs. Stages are stamped by the content of their inputs, with
 paths relative to the checkout, so a build folder is reused from any
 checkout of the same content.
 
@@ -233,9 +242,13 @@ tile's global route, and its last repair (`make top-eco`, `TOP_LAST=eco`)
 takes the routed tile's views and routes the whole top again from its
 global routes. ECO 1 then runs on that database: `make eco1` (cells and
 the load port's gate change, places, scan, long-net buffers, repair and
-route) and `make eco1-drc` (two rounds of the router's check around the new
-cells and a route of the nets it names), whose result
-(`build/rbd_grad_eco1/eco1_drc.odb`, `.gds`) is the delivered top. The
+route), `make eco1-drc` (two rounds of the router's check around the new
+cells and a route of the nets it names) and `make eco1-clean` (released
+wiring back on the nets that the routes changed with their pins unchanged,
+the router's check of the whole top, and the patches at its last items
+dropped), whose result (`build/rbd_grad_eco1/eco1_clean.odb`, `.gds`) is
+the delivered top. The trial of incremental-only route rounds in the clean
+stage's place runs at commit `53c492f` (`make eco1-clean` there). The
 earlier layout's last-repair stage, `flow/rbd_grad_eco1/eco1_fix.tcl`, is
 no longer built; it runs at commit `861c9b2` (`make eco1-fix` there). `make
 tile-views-signoff` writes the tile's views with `scan_en` live, which both
