@@ -20,8 +20,9 @@ of 63,360 cycles.
 Release 1.1: port wait counters (ECO 1)
 ---------------------------------------
 
-Release 1.1 is not made yet: the top with ECO 1 has not reached
-``SIGNOFF PASS`` (see the README), so release 1.0.1's top is still the
+Release 1.1 is not made yet: the top with ECO 1 gives ``SIGNOFF PASS``,
+but its release run (from an empty build folder, with the release bars) has
+not been made (see the README), so release 1.0.1's top is still the
 delivered one, and ``make handoff`` needs the ECO's last database. From
 release 1.1 the delivered top is the one with ECO 1, which adds two
 read-only ring registers, 0x05 LOAD_WAIT and 0x06 DRAIN_WAIT (interface
