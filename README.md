@@ -122,9 +122,11 @@ die's windows (`runs/rbd_grad_eco1.rst`); with every net left as routing, a
 trial round stopped on a pin without access point (`DRT-1231`) at a cordic
 flop's SE pin; the worst hold, +0.6 ps at FF on a scan link into chain 16,
 passes with almost no margin, since the flow's estimates put it above the
-repair's margin. `make handoff` has not been run for ECO 1's layouts. CI
-(`.ci/run` with an empty HOME on a fresh clone) passed at `9693872` in
-940 s.
+repair's margin. `make handoff` ran on this build at `6acedb6` and passed:
+it wrote the top with ECO 1 (fourth layout) to `build/handoff/rbd_grad/`,
+the released top beside it, and the tile's views, whose Liberty check
+passes at SS, TT and FF. CI (`.ci/run` with an empty HOME on a fresh clone)
+passed at `4168e5c` in 988 s.
 
 ## Targets and results
 
