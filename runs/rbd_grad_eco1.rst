@@ -615,3 +615,10 @@ FF; flat timing setup +14.1 ps at SS and hold +0.6 ps at FF, the 24
 accumulate loops at least 254.4 ps of setup and 9.7 ps of hold; in shift,
 hold through the tiles' ``scan_en`` pins +275.0 ps at SS and +160.6 ps at
 FF; SLVT 10.8%; channels 11.664 um; scan shift through all 19 chains.
+
+The DRC deck's default draw covers 292 of the die's 1,458 windows. A second
+draw (``signoff run --only drc --seed 2``, ``-j 6``, 09:39 to 10:24 UTC,
+its own ``--out``) passed as well: 0 items in its 292 windows. ``make
+handoff`` then ran on this build at ``6acedb6`` and passed (the top with
+ECO 1's views in ``build/handoff/rbd_grad/``, the Liberty check of the
+tile's views at SS, TT and FF).

@@ -118,7 +118,8 @@ the released wiring back where the pins are unchanged and by dropping the
 patches at the items that are left; its own last check still finds 2 new
 items between two nets and 3 of one net on the ECO stage's nets, which
 sign-off does not report, and sign-off's DRC deck runs on a sample of the
-die's windows (`runs/rbd_grad_eco1.rst`); with every net left as routing, a
+die's windows (292 of 1,458; a second draw, `--seed 2`, passed too,
+`runs/rbd_grad_eco1.rst`); with every net left as routing, a
 trial round stopped on a pin without access point (`DRT-1231`) at a cordic
 flop's SE pin; the worst hold, +0.6 ps at FF on a scan link into chain 16,
 passes with almost no margin, since the flow's estimates put it above the
