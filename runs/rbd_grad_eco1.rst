@@ -9,7 +9,12 @@ RTL's ``port_wait``) is synthesized by the top's own script and settings
 (``make eco1-graft``). The ECO script finds the nets it connects to by name
 and connection, adds the cells, places them in free sites with every
 released cell fixed, stitches the new flops into chains 16 to 18, repairs
-the new paths and routes only what it touched.
+the new paths and routes only what it touched. ``make eco1-drc`` then
+routes the nets of the new items of the router's check around the new
+cells, and ``make eco1-clean`` puts the released wiring back where the
+routes changed it needlessly and drops the router's patches at the items
+left; its database, the fourth layout below, is the delivered top and gives
+``SIGNOFF PASS``.
 
 Route method, tried on the released database
 --------------------------------------------
