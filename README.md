@@ -127,7 +127,7 @@ repair's margin. `make handoff` ran on this build at `6acedb6` and passed:
 it wrote the top with ECO 1 (fourth layout) to `build/handoff/rbd_grad/`,
 the released top beside it, and the tile's views, whose Liberty check
 passes at SS, TT and FF. CI (`.ci/run` with an empty HOME on a fresh clone)
-passed at `4168e5c` in 988 s.
+passed at `4168e5c` in 988 s and at `615245d` in 890 s.
 
 ## Targets and results
 
