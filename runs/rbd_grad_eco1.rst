@@ -226,6 +226,14 @@ ECO's figures, and the from-empty run of release 1.1.
 Second layout: the mends of the release 1.1 build
 -------------------------------------------------
 
+The tile's final stage ran twice in this build, which started from an empty
+build folder at ``861c9b2``. Its rule makes ``final.odb`` and ``final.gds``
+together, and its ``mv`` of the database wrote to ``$@``, which in a grouped
+rule names the target that make was asked for. The build reached the stage
+through the GDS, so the first run moved the database onto ``final.gds``.
+The rules now name the file that each command writes (``649b273``), and the
+stage ran again from the same route.
+
 The ECO was laid out again on a new build of the released top, from an
 empty build folder, with these changes to its RTL patch and stage:
 
