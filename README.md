@@ -35,7 +35,7 @@ The delivered top with ECO 1 is the
 database that `make eco1-clean` wrote at `6ceac6f`. Its whole sign-off ran
 with `--record` at `6ceac6f` (`runs/rbd_grad_eco1.rst`), `make handoff`
 passed at `6acedb6`, and CI passed on a fresh clone with an empty HOME at
-`615245d`.
+`aff2c36` (926 s).
 
 Known weaknesses of the delivered layouts:
 
