@@ -28,10 +28,10 @@ released top's last repair and 3 h 20 min for ECO 1's three stages before
 the ECO's sign-off, longer than one working session here.
 
 The figures below come from one build, started from an empty build folder
-at commit `861c9b2`. The inputs of the released levels' layout stages are
-unchanged since then (stamps hash the inputs' content), and later commits
-add the tile's sign-off views and change only ECO 1's patch and stages.
-The delivered top with ECO 1 is the
+at commit `861c9b2`. Later commits mend make rules, add the tile's sign-off
+views and otherwise change only ECO 1's patch and stages and the documents.
+Stages are stamped by their inputs' content, and at `aff2c36` make finds
+every stage of that build up to date. The delivered top with ECO 1 is the
 database that `make eco1-clean` wrote at `6ceac6f`. Its whole sign-off ran
 with `--record` at `6ceac6f` (`runs/rbd_grad_eco1.rst`), `make handoff`
 passed at `6acedb6`, and CI passed on a fresh clone with an empty HOME at
