@@ -45,9 +45,9 @@ Known weaknesses of the delivered layouts:
   corner spacing on M2 between `eco1__159_` and `net7681`), and 3 items of
   one net on the ECO's own nets. Sign-off's routing and DRC checks report
   none of them.
-- Sign-off's DRC deck runs on a sample of the die's windows: 292 of 1,458 in
-  its default draw, and another 292 with `--seed 2`. Both draws pass. The
-  rest of the windows have not been run.
+- Sign-off's DRC deck runs on a sample of the die's windows, 292 of 1,458
+  in its default draw. A second draw of 292 (`--seed 2`) passed as well.
+  Windows outside the two draws have not been run.
 - The worst hold of the top with ECO 1 is +0.6 ps at FF, on the scan link
   from `u_load_port/loads_done[0]` into `u_status_crossing/hold[25]` (chain
   16). It passes with almost no margin, because the flow's own estimate put
