@@ -60,8 +60,11 @@ GRAFT_CONFIG := flow/rbd_grad_eco1/graft.mk
 GRAFT_BUILD := build/rbd_grad_eco1/graft
 GRAFT_THREADS := 2
 GRAFT_RTL := flow/rbd_grad_eco1/graft.sv $(ECO1_SOURCE)/rtl/port_wait.sv $(ECO1_SOURCE)/rtl/clock_gate.sv
+# The top's settings give synthesis the tile's LEF and Liberty (the routed
+# tile's views), so they are inputs of the graft too and are made first.
+GRAFT_TILE_VIEWS := $(ECO_TILE_VIEWS)
 GRAFT_INPUTS := $(GRAFT_RTL) $(GRAFT_CONFIG) $(TOP_CONFIG) flow/rbd_grad_eco1/graft.sdc flow/common/orfs.mk \
-  flow/rbd_grad_eco1/graft_cells.py
+  flow/rbd_grad_eco1/graft_cells.py $(GRAFT_TILE_VIEWS)/rnea_tile.lef $(GRAFT_TILE_VIEWS)/rnea_tile_SS.lib
 
 .PHONY: eco1-graft
 eco1-graft: $(GRAFT_BUILD)/graft_cells.tcl
@@ -70,7 +73,8 @@ $(GRAFT_BUILD)/graft.stamp: $(GRAFT_INPUTS) FORCE
 	$(call stamp,$@,$(GRAFT_INPUTS),$(ASAP7_DONT_USE))
 
 $(GRAFT_BUILD)/graft.v $(GRAFT_BUILD)/graft_cells.tcl &: $(GRAFT_BUILD)/graft.stamp
-	$(call orfs,GRAFT,do-yosys-canonicalize do-yosys do-1_synth,GRAFT_RTL='$(abspath $(GRAFT_RTL))')
+	$(call orfs,GRAFT,do-yosys-canonicalize do-yosys do-1_synth,GRAFT_RTL='$(abspath $(GRAFT_RTL))' \
+	  TILE_VIEWS=$(abspath $(GRAFT_TILE_VIEWS)))
 	cp $(call orfs_results,GRAFT)/1_2_yosys.v $(GRAFT_BUILD)/graft.v
 	yosys -q -p 'read_verilog $(GRAFT_BUILD)/graft.v; write_json $(GRAFT_BUILD)/graft.json'
 	$(PYTHON) flow/rbd_grad_eco1/graft_cells.py $(GRAFT_BUILD)/graft.json > $(GRAFT_BUILD)/graft_cells.tcl
