@@ -359,6 +359,14 @@ from back end 1 on).
      - 0
      - router check of the whole top 2 new items (not reported by sign-off); sign-off routing and DRC clean
      - 4,733
+   * - make signoff from a clean checkout at 7b61684 (`signoff_from_empty.rst`_)
+     - rbd_grad last repair, final (flow report); tile and top sign-off (SIGNOFF PASS); ECO 1 not ended
+     - 16.6
+     - 0
+     - 6.5
+     - 0
+     - 0 router markers
+     - 4,639
 
 .. _trial_placement.rst: trial_placement.rst
 .. _rnea_tile_backend_1.rst: rnea_tile_backend_1.rst
@@ -373,6 +381,7 @@ from back end 1 on).
 .. _rbd_grad_backend_5.rst: rbd_grad_backend_5.rst
 .. _release_1.0.1.rst: release_1.0.1.rst
 .. _rbd_grad_eco1.rst: rbd_grad_eco1.rst
+.. _signoff_from_empty.rst: signoff_from_empty.rst
 
 The layout picture of the tile (``rnea_tile_layout.png``) is drawn by ``make
 tile-image`` from the GDS of the routed tile of back end 5 (stage final);

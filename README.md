@@ -23,9 +23,19 @@ with the release bars, and every own check passes. The top with ECO 1
 load data beat held by a horizon taken two edges after the horizon's end)
 gives `SIGNOFF PASS` and passes every own check, but it is not released.
 Release 1.1, which delivers it, waits for a from-empty `make signoff` with
-`--release` at all three configurations. That run takes about 4 h to the
-released top's last repair and 3 h 20 min for ECO 1's three stages before
-the ECO's sign-off, longer than one working session here.
+`--release` at all three configurations. That run takes about 4 h 30 min to
+the released top's last repair and 3 h 20 min for ECO 1's three stages
+before the ECO's sign-off, longer than one working session here.
+
+`make -j3 signoff` has not yet run to its end from a clean checkout at the
+current commit. A run from a clean checkout of `7b61684` and an empty build
+folder (`runs/signoff_from_empty.rst`) rebuilt both levels to the released
+top's last repair with the recorded figures, and gave `SIGNOFF PASS` for
+the tile and the released top, each with its record check against
+`runs/signoff.csv` passed, and the own checks of both levels passed. When
+that record was written, ECO 1's first stage was running and its later
+stages had not started, so the top with ECO 1 has not been signed off from
+a clean checkout.
 
 The figures below come from one build, started from an empty build folder
 at commit `861c9b2`. Later commits mend make rules, add the tile's sign-off
@@ -137,7 +147,8 @@ of the RTL that `make eco1-source` writes), the tile's flow through global
 placement with its checks, and `signoff run --early` at both levels.
 
 `make -j3 signoff SIGNOFF_ARGS=--release` rebuilds every level from a clean
-checkout and an empty build folder to GDS, ECO 1 included, runs the whole
+checkout and an empty build folder to GDS, ECO 1 included (Status says how far
+it has run from a clean checkout), runs the whole
 sign-off on `rnea_tile`, `rbd_grad` and `rbd_grad_eco1`, and runs the own
 checks (clock tree, flat timing in both modes, SLVT share, channels and
 utilization, scan shift) on the tile and both tops. Each part leaves its
@@ -153,16 +164,20 @@ of the tile's views) in `build/handoff/`, with the top with ECO 1 in
 
 | stage | make target | scripts | time | record |
 |---|---|---|---|---|
-| tile, to its routed database | `make tile-final` | `flow/rnea_tile/` | | `runs/rnea_tile_backend_5.rst` |
-| top, to its last repair on the routed tile's views | `make top-eco` | `flow/rbd_grad/` | | `runs/rbd_grad_backend_5.rst` |
-| tile views for the tops' sign-off and the hand-off (`scan_en` live) | `make tile-views-signoff` | `flow/rnea_tile/views.tcl` | | `runs/rbd_grad_shift_tiles.rst` |
+| tile, to its routed database | `make tile-final` | `flow/rnea_tile/` | 1 h 46 min, 8 threads | `runs/rnea_tile_backend_5.rst` |
+| top, to its last repair on the routed tile's views | `make top-eco` | `flow/rbd_grad/` | 4 h 9 min, 6 threads | `runs/rbd_grad_backend_5.rst` |
+| tile views for the tops' sign-off and the hand-off (`scan_en` live) | `make tile-views-signoff` | `flow/rnea_tile/views.tcl` | 5 min with the layout flow's views | `runs/rbd_grad_shift_tiles.rst` |
 | ECO 1 source: the released RTL and benches with ECO 1's change | `make eco1-source` | `eco/eco1.patch` | | `runs/rbd_grad_eco1.rst` |
 | ECO 1: cells, scan, long-net buffers, repair and route | `make eco1` | `flow/rbd_grad_eco1/eco1.tcl`, `route.tcl` | 53 min, 6 threads | `runs/rbd_grad_eco1.rst` |
 | ECO 1: two rounds of the router's check around the new cells and a route of the nets it names | `make eco1-drc` | `flow/rbd_grad_eco1/eco1_drc.tcl` | 2 h 1 min, 6 threads | `runs/rbd_grad_eco1.rst` |
 | ECO 1: released wiring back on nets changed with their pins unchanged, the router's check of the whole top, patches dropped at its last items (the delivered top) | `make eco1-clean` | `flow/rbd_grad_eco1/eco1_clean.tcl`, `restore_nets.py` | 27 min, 12 threads | `runs/rbd_grad_eco1.rst` |
 | sign-off of the top with ECO 1 | `make signoff` | `signoff/rbd_grad_eco1.toml` | 33 min, 14 jobs | `runs/rbd_grad_eco1.rst` |
 
-From empty, release 1.0.1's run of both levels took 4 h 32 min with the
+The tile's and the top's times are those of the run from a clean checkout
+(`runs/signoff_from_empty.rst`), in which the top started once the tile's
+global route had given it early views and ran beside the tile's detailed
+route; ECO 1's are from its own runs (`runs/rbd_grad_eco1.rst`). From
+empty, release 1.0.1's run of both levels took 4 h 32 min with the
 sign-offs one after another.
 
 The tile has two sets of Liberty views. The layout flow's views hold
