@@ -360,7 +360,7 @@ from back end 1 on).
      - router check of the whole top 2 new items (not reported by sign-off); sign-off routing and DRC clean
      - 4,733
    * - make signoff from a clean checkout at 7b61684 (`signoff_from_empty.rst`_)
-     - rbd_grad last repair, final (flow report); tile and top sign-off (SIGNOFF PASS); ECO 1 not ended
+     - rbd_grad last repair, final (flow report); tile and top sign-off (SIGNOFF PASS); ECO 1's first stage, later ones not ended
      - 16.6
      - 0
      - 6.5

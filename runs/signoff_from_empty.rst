@@ -38,6 +38,7 @@ final, GDS with the tile's                     rbd_grad        22:09:53      6 m
 last repair (route again)                      rbd_grad        00:07:33      1 h 58 min
 sign-off                                       rbd_grad        01:00:07      53 min
 own checks (make -k checks)                    both            01:12:51      13 min
+ECO stage (make eco1)                          rbd_grad_eco1   01:16:45      1 h 9 min
 =============================================  ==============  ============  ==========
 
 The graft's synthesis started after the routed tile's views were written,
@@ -60,6 +61,8 @@ top final, setup at SS, hold (flow report)      +16.3, +5.2 ps    +16.3, +5.2 ps
 top last repair, setup at SS, hold at FF        +16.6, +6.5 ps    +16.6, +6.5 ps
 top last repair, SLVT share of 32,822 cells     10.4%             10.4%
 ECO stage, cells and nets added (log)            573 and 573       573 and 573
+ECO stage, cells added, nets touched (log)       598, 658          598, 658
+ECO stage, nets routed differently (log)         661 of 663        661 of 663
 ==============================================  ================  ================
 
 Sign-off
@@ -89,9 +92,13 @@ it slower than release 1.0.1's 23 minutes.
 Not yet run
 -----------
 
-When this record was written (01:20 UTC), ECO 1's first stage (``make
-eco1``, started 00:07) had placed its 573 cells and was routing. ECO 1's
-router-check and clean stages, the sign-off of the top with ECO 1 and its
-own checks had not started. The run goes on in the same build folder: a
+When this record was written (01:20 UTC), ECO 1's first stage had ended
+with the recorded log (its placement, chains 16 to 18, 6 long nets
+buffered, 4 hold buffers, 0 router markers); its flow report gives setup
++13.6 ps at SS and hold -18.4 ps at SS and -10.0 ps at FF, which the later
+stages route and repair and which the earlier build's record does not
+give. ECO 1's router-check stage (about 2 h) was running, and its clean
+stage, the sign-off of the top with ECO 1 and its own checks had not
+started. The run goes on in the same build folder: a
 later ``make -j3 signoff`` in a checkout of the same content takes the
 stages that ended as they are, since they are stamped by content.

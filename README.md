@@ -32,10 +32,10 @@ current commit. A run from a clean checkout of `7b61684` and an empty build
 folder (`runs/signoff_from_empty.rst`) rebuilt both levels to the released
 top's last repair with the recorded figures, and gave `SIGNOFF PASS` for
 the tile and the released top, each with its record check against
-`runs/signoff.csv` passed, and the own checks of both levels passed. When
-that record was written, ECO 1's first stage was running and its later
-stages had not started, so the top with ECO 1 has not been signed off from
-a clean checkout.
+`runs/signoff.csv` passed, and the own checks of both levels passed. ECO 1's
+first stage then gave the recorded log. When that record was written, its
+router-check stage was running and its clean stage had not started, so the
+top with ECO 1 has not been signed off from a clean checkout.
 
 The figures below come from one build, started from an empty build folder
 at commit `861c9b2`. Later commits mend make rules, add the tile's sign-off
