@@ -359,14 +359,14 @@ from back end 1 on).
      - 0
      - router check of the whole top 2 new items (not reported by sign-off); sign-off routing and DRC clean
      - 4,733
-   * - make signoff from a clean checkout at 7b61684 (`signoff_from_empty.rst`_)
-     - rbd_grad last repair, final (flow report); tile and top sign-off (SIGNOFF PASS); ECO 1's first stage, later ones not ended
-     - 16.6
+   * - make signoff from a clean checkout at 7b61684, resumed at 9823c60 (`signoff_from_empty.rst`_)
+     - rbd_grad_eco1, whole sign-off (SIGNOFF PASS; rnea_tile and rbd_grad SIGNOFF PASS too)
+     - 10.7
      - 0
-     - 6.5
+     - 0.6
      - 0
-     - 0 router markers
-     - 4,639
+     - 0 router markers; sign-off routing and DRC clean
+     - 4,733
 
 .. _trial_placement.rst: trial_placement.rst
 .. _rnea_tile_backend_1.rst: rnea_tile_backend_1.rst

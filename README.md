@@ -27,15 +27,17 @@ Release 1.1, which delivers it, waits for a from-empty `make signoff` with
 the released top's last repair and 3 h 20 min for ECO 1's three stages
 before the ECO's sign-off, longer than one working session here.
 
-`make -j3 signoff` has not yet run to its end from a clean checkout at the
-current commit. A run from a clean checkout of `7b61684` and an empty build
-folder (`runs/signoff_from_empty.rst`) rebuilt both levels to the released
-top's last repair with the recorded figures, and gave `SIGNOFF PASS` for
-the tile and the released top, each with its record check against
-`runs/signoff.csv` passed, and the own checks of both levels passed. ECO 1's
-first stage then gave the recorded log. When that record was written, its
-router-check stage was running and its clean stage had not started, so the
-top with ECO 1 has not been signed off from a clean checkout.
+`make -j3 signoff` has run to its end from a clean checkout and an empty
+build folder, and exited with 0 (`runs/signoff_from_empty.rst`), without
+`--release`. It took two invocations on one build folder: the first, in a
+clean checkout of `7b61684`, was stopped at the end of its session during
+ECO 1's router-check stage; the second, in a clean checkout of `9823c60`
+(which changes only documents), took the stages that had ended and ran the
+rest. Every stage gave the recorded figures; `rnea_tile`, `rbd_grad` and
+`rbd_grad_eco1` gave `SIGNOFF PASS`, each with its record check against
+`runs/signoff.csv` passed, and the own checks of the tile, the released top
+and the top with ECO 1 passed. The whole target has not been run in a
+single invocation, nor with `--release`.
 
 The figures below come from one build, started from an empty build folder
 at commit `861c9b2`. Later commits mend make rules, add the tile's sign-off
@@ -148,7 +150,7 @@ of the RTL that `make eco1-source` writes), the tile's flow through global
 placement with its checks, and `signoff run --early` at both levels.
 
 `make -j3 signoff SIGNOFF_ARGS=--release` rebuilds every level from a clean
-checkout and an empty build folder to GDS, ECO 1 included (Status says how far
+checkout and an empty build folder to GDS, ECO 1 included (Status says how
 it has run from a clean checkout), runs the whole
 sign-off on `rnea_tile`, `rbd_grad` and `rbd_grad_eco1`, and runs the own
 checks (clock tree, flat timing in both modes, SLVT share, channels and
