@@ -47,8 +47,7 @@ every stage of that build up to date. The delivered top with ECO 1 is the
 database that `make eco1-clean` wrote at `6ceac6f`. Its whole sign-off ran
 with `--record` at `6ceac6f` (`runs/rbd_grad_eco1.rst`), `make handoff`
 passed at `6acedb6`, and CI passed on a fresh clone with an empty HOME at
-`7b61684` (1,102 s, beside the run from a clean checkout); later commits
-change only the documents and run records.
+`0fb5ffd` (972 s); later commits change only the documents.
 
 Known weaknesses of the delivered layouts:
 
